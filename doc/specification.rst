@@ -471,8 +471,9 @@ Level              Die (um)                Notes
                                            1.08 um margin, 54.4% utilization
 ``puppi_top``      490.212 x 172.500       channels 5.424 um between tiles,
                                            spine 56.97 um between the rows
-=================  ======================  =================================== The tile
-routes on M1 to M6. Its grid has M1 and M2 rails, M5 straps and M6 straps,
+=================  ======================  ===================================
+
+The tile routes on M1 to M6. Its grid has M1 and M2 rails, M5 straps and M6 straps,
 and the M6 straps are its supply pins.
 
 The tile's clock enters at the middle of its spine edge. Its tree is built
@@ -488,8 +489,11 @@ face the spine. Channels between tiles in a row are 10 um or less.
 
 The spine runs west to east in data-flow order: the buffer block, the input
 writer and feeders, the broadcast root and the central reduction at the
-spine centre, the standardizer, the two weight-map macros, the completion
-buffer and the jet pins.
+spine centre, the standardizer, the completion buffer, and the two
+weight-map macros flush with the core's east edge, over which the jet pins'
+nets pass on M6. With the maps west of the completion buffer, as first
+planned, the buffer was placed on both sides of them, and global routing
+left 324 overflows over the maps (run 16).
 
 The eight buffer macros form a block west of the tile columns, in two
 columns of four that span both tile rows. Each lane's bank A and bank B
@@ -508,17 +512,21 @@ M4 and M6 tracks, and by the 42 um height of the weight-map macros.
 The top's clock enters on the south edge at the middle channel, rises to
 the spine centre and runs as a trunk east and west. The top's tree is
 balanced against each tile's insertion delay. In the implementation the
-tree builder makes the tree from the ``clk`` pin. Each clock gate is cloned
-until a copy drives at most 16 registers, and the copies are the tree's
-sinks. The free registers' leaf buffers are delayed until the mean arrival
-of free and gated registers match. Each tile's ``clk`` pin hangs on the tree
-net whose arrival is the top registers' mean less 140 ps, the insertion
-delay that the tile's timing view gives at SS. The SRAMs' clock pins hang
-one level above their nearest leaf buffer. A dedicated trunk along the
-spine was not built. Each port group's registers
-sit on one short branch near their pins, with one register stage between
-them and the spine logic, since the port budgets count from the mean clock
-arrival at those registers.
+tree builder makes the tree from the ``clk`` pin, keeping its buffers off
+the tiles and macros, and each tree buffer then moves to the middle of its
+loads. Each clock gate is cloned until a copy drives at most 16 registers,
+and the copies are the tree's sinks beside the free registers' leaf
+buffers. Delay cells then bring the mean clock arrival at every leaf
+driver, a gate copy or a leaf buffer, to that of the latest one, and are
+placed as near the root as the branches allow. Each tile's ``clk`` pin
+hangs on a branch net through a BUFx12 and delay cells, so that it arrives
+140 ps ahead of the registers, the insertion delay that the tile's timing
+view gives at SS. Each SRAM's clock arrives 60 ps ahead of the registers in
+the same way, which covers the macros' 50 ps hold time. A dedicated trunk
+along the spine was not built. Each port group's registers sit on one
+short branch near their pins, with one register stage between them and the
+spine logic, since the port budgets count from the mean clock arrival at
+those registers.
 
 Power grid and IR drop
 ----------------------

@@ -97,3 +97,69 @@ with 324 overflows; its setup repair started from -497 ps at the jet_data
 registers on the east edge, behind the congestion over the weight-map
 macros. Detailed routing, GDS and the top's sign-off run were not reached
 in this session.
+
+Balanced top tree and weight maps at the east edge
+--------------------------------------------------
+
+Runs 17 to 24 rebuilt the top's tree from the placed database. Run 17 read
+the clock arrivals of run 16's tree by register and found their cause: the
+tree builder had put branch and leaf buffers over the tiles, and the
+legalizer had moved them to the die's south and east edges, so a leaf net
+ran across a tile row to its registers. At global route one such net gave
+533 ps of slew::
+
+   clknet_leaf_10_clk_regs   driver clkbuf_leaf_10_clk_regs at y = 2.16 um,
+                             17 registers at y = 62 to 87 um
+   u_completion_buffer.complete_count[3]_reg/CLK   slew 533.7 ps, wire 158.6 ps
+
+The tree is now built with ``-obstruction_aware``, and each tree buffer
+moves to the middle of its loads. Delay cells (HB1xp67 to HB4xp67) then
+bring every leaf driver's mean arrival to the latest one's, placed as near
+the root as the branches allow, and each tile and SRAM hangs on a branch
+net through a BUFx12 at the branch, delay cells and a BUFx12 at its pin.
+Hold repair may use the same delay cells, with the resizer's buffer pruning
+off, which otherwise leaves only the BUFx2.
+
+Run 18 also moved the weight maps to the core's east edge, with the
+completion buffer between the standardizer and the maps. The table gives
+each run's change and result at the clock-tree stage.
+
+=====  ============================================  ==========================================
+Run    Change                                        Result
+=====  ============================================  ==========================================
+17     Delay cells at every leaf driver; tiles       37,479 cells; hold repair stopped at the
+       hung afterwards                               buffer limit (RSZ-0060) after 6,947 BUFx2,
+                                                     because tiles hung on delay-cell outputs
+18     Maps at the east edge; tree buffers           34,680 cells: 1,510 delay cells, 3,885
+       obstruction-aware and recentred; macros       BUFx2 hold buffers
+       hung first
+19     Delay cells as near the root as possible;     30,995 cells: 579 delay cells, 1,131
+       hold repair with delay cells                  HB4xp67 hold buffers
+20     Target at the 99th percentile of the leaf     Tiles found no branch early enough within
+       drivers                                       reach: -85.3 ps; reverted
+21     Macro wire driven from a BUFx4 at the         31,022 cells, +5.5 ps; global route 0
+       branch                                        overflow (below)
+22     Macros aimed 40 ps early                      The charged lane 0 SRAMs still 30 ps late
+23     BUFx12 at the branch, 100 um reach, macros    30,736 cells, +3.7 ps; leaf driver means
+       aimed 60 ps early                             503 to 562 ps
+24     Branch chains at 70% of the shortfall, four   31,346 cells, +2.8 ps; leaf driver means
+       rounds                                        515 to 552 ps
+=====  ============================================  ==========================================
+
+In run 24 the leaf drivers' mean arrivals narrowed from 356 to 526 ps
+before the delay cells to 515 to 552 ps after them, with 1,018 delay
+cells::
+
+   cts: clk leaf drivers 537, mean arrival 355.7 to 525.5 ps, target 525.5 ps
+   cts: clk leaf drivers after 1018 delay cells, mean arrival 514.9 to 552.2 ps
+
+Hold repair before routing found 854 endpoints (-63.5 ps at a scan input)
+and closed them with 1,035 HB4xp67, against 2,562 endpoints and 10,319
+hold buffers in run 16. The count of 6,683 that run 16's log gave is the
+resizer's own figure; the database held 10,319 cells named ``hold``.
+
+With the maps at the east edge, global routing of run 21 had no overflow
+after 11 congestion rounds in 68 s, against 324 overflows after 50 rounds
+in 30 minutes in run 16, and setup repair took the worst path from -19.3 ps
+to +6.9 ps. The incremental route after repair stopped on congestion
+(GRT-0116), so the stage now routes the whole design again after repair.

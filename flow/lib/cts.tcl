@@ -134,9 +134,40 @@ if {[info exists clock_macro_cluster_size]} {
   lappend tree_options -macro_clustering_size $clock_macro_cluster_size \
     -macro_clustering_max_diameter $clock_macro_cluster_um
 }
+# Without -obstruction_aware the builder put branch and leaf buffers over
+# the top's tiles, and the legalizer then moved them to the die's south and
+# east edges, up to 80 um from their registers
+if {[info exists clock_obstruction_aware] && $clock_obstruction_aware} {
+  lappend tree_options -obstruction_aware
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_um {*}$tree_options
+
+# Each tree buffer moves to the middle of what it drives, leaves first, so
+# that no leaf net spans a tile to reach a buffer left at a core edge
+if {[info exists clock_buffer_recentre] && $clock_buffer_recentre} {
+  set tree_cells [get_cells clkbuf_*]
+  for {set pass 0} {$pass < 6} {incr pass} {
+    foreach cell $tree_cells {
+      set loads [get_pins -of_objects [get_nets -of_objects \
+        [get_pins -of_objects $cell -filter "direction == output"]] -filter "direction == input"]
+      if {![llength $loads]} continue
+      set x 0
+      set y 0
+      foreach pin $loads {
+        set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      $inst setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+      $inst setPlacementStatus PLACED
+    }
+  }
+  legalize_cells
+  detailed_placement {*}$placement_reach
+}
 
 # ----------------------------------------------------------------------------
 # Clock gates on the leaf level
@@ -284,73 +315,177 @@ foreach gate $clock_gates {
 }
 
 # The tree builder puts the gate copies on a tree of their own beside the
-# free registers' tree and balances the two roots poorly, so the gated and
-# the free registers' mean arrivals are compared here and the earlier tree
-# is delayed at its root by a chain of buffers.
-if {[info exists clock_gate_fanout]} {
+# free registers' tree, and the mean arrivals at the leaf drivers of either
+# spread over 150 ps. Delay cells bring every leaf driver, a gate copy or a
+# leaf buffer, to the latest driver's mean arrival of the same clock.
+proc register_arrivals {} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   sta::worst_slack_cmd max
-  array set sum {gated 0.0 free 0.0}
-  array set number {gated 0 free 0}
+  set groups [dict create]
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival > 1e6} continue
     set driver [net_driver [get_nets -of_objects $pin]]
-    set kind free
-    if {$driver ne "" && [get_property $driver is_clock_gate]} {
-      set kind gated
-    }
-    set sum($kind) [expr {$sum($kind) + $arrival}]
-    incr number($kind)
-  }
-  set gated [expr {$sum(gated) / max(1, $number(gated))}]
-  set free  [expr {$sum(free) / max(1, $number(free))}]
-  puts [format "cts: mean arrival %.1f ps at %d gated and %.1f ps at %d free registers" \
-    $gated $number(gated) $free $number(free)]
-
-  # The earlier group is delayed ahead of its own drivers: the leaf buffers
-  # of the free registers, or the gate copies. Cells and nets take distinct
-  # names, since a netlist may not declare one name twice.
-  set stages [expr {int(round(abs($gated - $free) / $clock_delay_stage_ps))}]
-  set delayed {}
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    set driver [net_driver [get_nets -of_objects $pin]]
     if {$driver eq ""} continue
-    set is_gate [get_property $driver is_clock_gate]
-    if {($gated < $free) == $is_gate} {
-      lappend delayed [get_name $driver]
+    set clock [get_name [lindex [get_property $pin clocks] 0]]
+    dict lappend groups $clock [get_name $driver] $arrival
+  }
+
+  # A macro that hangs on the tree counts as a leaf whose registers sit at
+  # its pin's arrival plus the lead that it is given
+  global block_clock_pins sram_clock_pins block_insertion_ps sram_clock_advance_ps macro_clock
+  if {![info exists macro_clock]} {
+    return $groups
+  }
+  set macro_pins {}
+  foreach iterm $block_clock_pins {
+    lappend macro_pins $iterm $block_insertion_ps
+  }
+  if {[info exists sram_clock_advance_ps]} {
+    foreach entry $sram_clock_pins {
+      lappend macro_pins [lindex $entry 0] $sram_clock_advance_ps
     }
   }
-  set delayed [lsort -unique $delayed]
-  foreach name $delayed {
-    set driver [sta::sta_to_db_inst [get_cells $name]]
-    set input [$driver findITerm [expr {[get_property [get_cells $name] is_clock_gate] ? "CLK" : "A"}]]
-    set net [$input getNet]
-    $input disconnect
-    for {set stage 0} {$stage < $stages} {incr stage} {
-      set delay [odb::dbInst_create [ord::get_db_block] $leaf_master [string map {. _ [ _ ] {}} $name]_delay$stage]
-      set next  [odb::dbNet_create [ord::get_db_block] [string map {. _ [ _ ] {}} $name]_delay${stage}_clock]
-      $next setSigType CLOCK
-      [$delay findITerm A] connect $net
-      [$delay findITerm Y] connect $next
-      $delay setLocation {*}[$driver getLocation]
-      $delay setPlacementStatus PLACED
-      set net $next
-    }
-    $input connect $net
+  foreach {iterm lead} $macro_pins {
+    if {[$iterm getNet] eq "NULL"} continue
+    set pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "lib_pin_name == [[$iterm getMTerm] getName]"]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival > 1e6} continue
+    set driver [net_driver [get_nets -of_objects $pin]]
+    dict lappend groups $macro_clock [get_name $driver] [expr {$arrival + $lead}]
   }
-  estimate_parasitics -placement
-  puts "cts: $stages delay stages ahead of [llength $delayed] drivers"
+  return $groups
 }
 
-# A block's buffer stands at its clock pin. Its input joins the tree net
-# whose driver's arrival, plus the buffer, comes nearest the target; wire
-# to a far net counts at 0.5 ps per um at the slow corner.
-if {[llength $block_clock_pins]} {
+proc mean {values} {
+  return [expr {[::tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Delay cells with their delay at SS on a short net, latest first
+proc delay_chain {shortfall} {
+  global clock_delay_cells
+  set chain {}
+  foreach {cell delay} $clock_delay_cells {
+    while {$shortfall >= $delay} {
+      lappend chain $cell
+      set shortfall [expr {$shortfall - $delay}]
+    }
+  }
+  set smallest [lindex $clock_delay_cells end]
+  if {$shortfall > $smallest / 2.0} {
+    lappend chain [lindex $clock_delay_cells end-1]
+  }
+  return $chain
+}
+
+proc delay_driver {name chain pass} {
+  set cell   [get_cells $name]
+  set driver [sta::sta_to_db_inst $cell]
+  set input  [$driver findITerm [expr {[get_property $cell is_clock_gate] ? "CLK" : "A"}]]
+  set net    [$input getNet]
+  set stem   [string map {. _ [ _ ] {} / _} $name]_pad${pass}
+  $input disconnect
+  set stage 0
+  foreach master $chain {
+    set delay [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] ${stem}_$stage]
+    set next  [odb::dbNet_create [ord::get_db_block] ${stem}_${stage}_clock]
+    $next setSigType CLOCK
+    [$delay findITerm A] connect $net
+    [$delay findITerm Y] connect $next
+    $delay setLocation {*}[$driver getLocation]
+    $delay setPlacementStatus PLACED
+    set net $next
+    incr stage
+  }
+  $input connect $net
+}
+
+# A block's or an SRAM's buffer stands at its clock pin. It takes its clock
+# from the latest branch net within hang_reach_um whose arrival, with a
+# BUFx12 at the branch, the wire at 0.5 ps per um at the slow corner and the
+# buffer at the pin, stays under the target. Delay cells ahead of the first
+# BUFx12 make up 80% of the rest, and the balancing rounds below the
+# remainder. The first BUFx12 drives the wire, so the branch itself takes
+# no long stub: nine macros' wires on one branch net had made its
+# registers 115 ps late.
+proc tree_outputs {} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   sta::worst_slack_cmd max
+  set outputs {}
+  foreach cell [get_cells clkbuf_*] {
+    if {[string match *_pad* [get_name $cell]] || [string match clkbuf_leaf_* [get_name $cell]]} continue
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set arrival [get_property $output arrival_max_rise]
+    if {$arrival ne "" && $arrival < 1e6} {
+      lassign [cell_centre $cell] bx by
+      lappend outputs [list $output $arrival $bx $by]
+    }
+  }
+  return $outputs
+}
+
+proc hang_at_arrival {iterm x y target master buffer_ps outputs} {
+  global dbu hang_reach_um clock_root_buffer
+  set stub_ps 30
+  set best -1e12
+  set earliest 1e12
+  set nearest 1e12
+  foreach entry $outputs {
+    lassign $entry output arrival bx by
+    set distance [expr {double(abs($bx - $x) + abs($by - $y)) / $dbu}]
+    set estimate [expr {$arrival + $stub_ps + $buffer_ps + 0.5 * $distance}]
+    if {$distance <= $hang_reach_um && $estimate <= $target && $estimate > $best} {
+      set best $estimate
+      set chosen [list $output $bx $by]
+    }
+    if {$distance <= $hang_reach_um && $estimate < $earliest} {
+      set earliest $estimate
+      set early [list $output $bx $by $estimate]
+    }
+    if {$distance < $nearest} {
+      set nearest $distance
+      set near [list $output $bx $by $estimate]
+    }
+  }
+  if {$best < -1e11} {
+    set fallback [expr {[info exists early] ? $early : $near}]
+    set chosen [lrange $fallback 0 2]
+    set best [lindex $fallback 3]
+  }
+  lassign $chosen output bx by
+  set chain [delay_chain [expr {0.8 * ($target - $best)}]]
+  lappend chain $clock_root_buffer
+
+  set name [string map {/ _ . _} [[$iterm getInst] getName]]
+  set block [ord::get_db_block]
+  set net [sta::sta_to_db_net [get_nets -of_objects $output]]
+  set stage 0
+  foreach cell $chain {
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${name}_clock_delay$stage]
+    set next  [odb::dbNet_create $block ${name}_clock_delay${stage}_clock]
+    $next setSigType CLOCK
+    [$delay findITerm A] connect $net
+    [$delay findITerm Y] connect $next
+    $delay setLocation $bx $by
+    $delay setPlacementStatus PLACED
+    set net $next
+    incr stage
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_clock_buffer]
+  set pin_net [odb::dbNet_create $block ${name}_clock]
+  $pin_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $pin_net
+  $iterm connect $pin_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s on %s with %d delay cells, %.1f ps short" [[$iterm getInst] getName] \
+    [get_full_name $output] [expr {[llength $chain] - 1}] [expr {$target - $best}]]
+}
+
+proc register_mean {} {
   set total 0.0
   set count 0
   foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -360,58 +495,181 @@ if {[llength $block_clock_pins]} {
       incr count
     }
   }
-  set target [expr {$total / $count - $block_insertion_ps}]
-  puts [format "cts: register clock mean %.1f ps, block pins aimed at %.1f ps" \
-    [expr {$total / $count}] $target]
+  return [expr {$total / max(1, $count)}]
+}
 
-  set drivers {}
-  foreach cell [get_cells clkbuf_*] {
-    set output [get_pins -of_objects $cell -filter "direction == output"]
-    set arrival [get_property $output arrival_max_rise]
-    if {$arrival ne "" && $arrival < 1e6} {
-      lassign [cell_centre $cell] bx by
-      lappend drivers [list $output $arrival $bx $by]
+# Blocks are aimed at the registers' clock less their own insertion delay,
+# and SRAMs, where the block sets sram_clock_advance_ps, that much ahead of
+# the registers, which covers the macros' 50 ps hold without data buffers.
+# Otherwise an SRAM hangs beside the nearest leaf buffer.
+proc hang_macros {register_clock} {
+  global block_clock_pins sram_clock_pins block_insertion_ps block_buffer_ps
+  global clock_root_buffer clock_buffers sram_clock_advance_ps sram_buffer_ps dbu
+  set outputs [tree_outputs]
+  # Aimed 60 ps early, since a macro that hangs late cannot be mended, and
+  # the balancing rounds delay it to its target
+  set register_clock [expr {$register_clock - 60.0}]
+  if {[llength $block_clock_pins]} {
+    set target [expr {$register_clock - $block_insertion_ps}]
+    puts [format "cts: register clock %.1f ps, block pins aimed at %.1f ps" $register_clock $target]
+    foreach iterm $block_clock_pins {
+      set box [$iterm getBBox]
+      hang_at_arrival $iterm [$box xCenter] [$box yCenter] $target $clock_root_buffer $block_buffer_ps $outputs
     }
   }
-  foreach iterm $block_clock_pins {
+  if {[llength $sram_clock_pins] && [info exists sram_clock_advance_ps]} {
+    set target [expr {$register_clock - $sram_clock_advance_ps}]
+    puts [format "cts: register clock %.1f ps, SRAM pins aimed at %.1f ps" $register_clock $target]
+  }
+  foreach entry $sram_clock_pins {
+    set iterm [lindex $entry 0]
     set box [$iterm getBBox]
-    set x [$box xCenter]
-    set y [$box yCenter]
-    set best 1e12
-    foreach driver $drivers {
-      lassign $driver output arrival bx by
-      set distance [expr {double(abs($bx - $x) + abs($by - $y)) / $dbu}]
-      set cost [expr {abs($arrival + $block_buffer_ps + 0.5 * $distance - $target)}]
-      if {$cost < $best} {
-        set best $cost
-        set chosen $output
+    set macro [[$iterm getInst] getBBox]
+    if {[$box xCenter] - [$macro xMin] < [$macro xMax] - [$box xCenter]} {
+      set x [expr {[$macro xMin] - 2 * $dbu}]
+    } else {
+      set x [expr {[$macro xMax] + 2 * $dbu}]
+    }
+    if {[info exists sram_clock_advance_ps]} {
+      hang_at_arrival $iterm $x [$box yCenter] $target $clock_root_buffer $sram_buffer_ps $outputs
+    } else {
+      hang_on_tree $iterm $x [$box yCenter] [string map {/ _ . _} [[$iterm getInst] getName]]
+    }
+  }
+}
+
+# The target is the latest leaf driver's mean arrival. A lower one left
+# the tiles without a tree net early enough within reach.
+# The macros hang first, at the target, so that the delay
+# cells also make up for the load that their buffers add to the tree. Delay
+# goes in as near the root as it can: each tree buffer is delayed by what
+# the latest leaf driver below it lacks, less what its ancestors took, so a
+# branch that is early as a whole gets one chain. The first round fills 80%
+# of each shortfall, since a chain's own slow edges make it later than its
+# cells' figures, a branch 70% of that, since its chain also slows the
+# edge into its buffer, and three more rounds fill the rest.
+proc driver_means {groups clock} {
+  set means {}
+  dict for {name arrivals} [dict get $groups $clock] {
+    lappend means $name [mean $arrivals]
+  }
+  return $means
+}
+
+proc tree_parent {name} {
+  set cell [get_cells $name]
+  set pin [expr {[get_property $cell is_clock_gate] ? "CLK" : "A"}]
+  set net [get_nets -of_objects [get_pins -of_objects $cell -filter "lib_pin_name == $pin"]]
+  set driver [net_driver $net]
+  while {$driver ne "" && [string match *_pad* [get_name $driver]]} {
+    set driver [net_driver [input_net $driver]]
+  }
+  if {$driver eq "" || ![get_property $driver is_buffer]} {
+    return ""
+  }
+  return [get_name $driver]
+}
+
+proc pad_tree {means target share pass} {
+  # Latest leaf mean below every node, and each node's children
+  array set latest {}
+  array set children {}
+  set roots {}
+  dict for {name value} $means {
+    set node $name
+    set latest($node) [expr {max($value, [info exists latest($node)] ? $latest($node) : -1e9)}]
+    while {1} {
+      set parent [tree_parent $node]
+      if {$parent eq ""} {
+        lappend roots $node
+        break
+      }
+      if {![info exists children($parent)]} {
+        set children($parent) {}
+      }
+      if {$node ni $children($parent)} {
+        lappend children($parent) $node
+      }
+      set latest($parent) [expr {max($latest($node), [info exists latest($parent)] ? $latest($parent) : -1e9)}]
+      set node $parent
+    }
+  }
+  set added 0
+  set queue {}
+  foreach root [lsort -unique $roots] {
+    lappend queue [list $root 0.0]
+  }
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] node above
+    set queue [lrange $queue 1 end]
+    set part [expr {[info exists children($node)] ? 0.7 * $share : $share}]
+    set chain [delay_chain [expr {$part * ($target - $latest($node)) - $above}]]
+    set delay 0.0
+    foreach cell $chain {
+      set delay [expr {$delay + [dict get $::clock_delay_cells $cell]}]
+    }
+    if {[llength $chain]} {
+      delay_driver $node $chain $pass
+      incr added [llength $chain]
+    }
+    if {[info exists children($node)]} {
+      foreach child $children($node) {
+        lappend queue [list $child [expr {$above + $delay}]]
       }
     }
-    set name [string map {/ _ . _} [[$iterm getInst] getName]]
-    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $clock_root_buffer] ${name}_clock_buffer]
-    set net    [odb::dbNet_create [ord::get_db_block] ${name}_clock]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [sta::sta_to_db_net [get_nets -of_objects $chosen]]
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts [format "cts: %s on %s, %.1f ps off" [[$iterm getInst] getName] [get_name $chosen] $best]
   }
+  return $added
 }
 
-# The SRAM's buffer stands in the channel beside its clock pin
-foreach entry $sram_clock_pins {
-  set iterm [lindex $entry 0]
-  set box [$iterm getBBox]
-  set macro [[$iterm getInst] getBBox]
-  if {[$box xCenter] - [$macro xMin] < [$macro xMax] - [$box xCenter]} {
-    set x [expr {[$macro xMin] - 2 * $dbu}]
-  } else {
-    set x [expr {[$macro xMax] + 2 * $dbu}]
+if {[info exists clock_gate_fanout]} {
+  array set clock_target {}
+  set groups [register_arrivals]
+  set main_clock ""
+  set most 0
+  dict for {clock drivers} $groups {
+    set means [driver_means $groups $clock]
+    set sorted [lsort -real -decreasing [dict values $means]]
+    set clock_target($clock) [lindex $sorted 0]
+    puts [format "cts: %s leaf drivers %d, mean arrival %.1f to %.1f ps, target %.1f ps" $clock \
+      [dict size $means] [lindex $sorted end] [lindex $sorted 0] $clock_target($clock)]
+    foreach {name value} [lrange [lsort -real -decreasing -stride 2 -index 1 $means] 0 9] {
+      puts [format "cts:   late driver %s %.1f ps" $name $value]
+    }
+    if {[dict size $drivers] > $most} {
+      set most [dict size $drivers]
+      set main_clock $clock
+    }
   }
-  hang_on_tree $iterm $x [$box yCenter] [string map {/ _ . _} [[$iterm getInst] getName]]
+  hang_macros $clock_target($main_clock)
+  set macro_clock $main_clock
+
+  set cells_added 0
+  foreach {pass share} {0 0.8 1 1.0 2 1.0 3 1.0} {
+    set groups [register_arrivals]
+    dict for {clock drivers} $groups {
+      set means [driver_means $groups $clock]
+      set late [lrange [lsort -real -decreasing -stride 2 -index 1 $means] 0 5]
+      puts [format "cts: %s round %d, mean arrival %.1f to %.1f ps, latest %s" $clock $pass \
+        [::tcl::mathfunc::min {*}[dict values $means]] [::tcl::mathfunc::max {*}[dict values $means]] \
+        [join [lmap {name value} $late {format "%s %.1f" $name $value}] ", "]]
+      incr cells_added [pad_tree $means $clock_target($clock) $share $pass]
+    }
+  }
+  legalize_cells
+  detailed_placement {*}$placement_reach
+  set groups [register_arrivals]
+  dict for {clock drivers} $groups {
+    set means [dict values [driver_means $groups $clock]]
+    puts [format "cts: %s leaf drivers after %d delay cells, mean arrival %.1f to %.1f ps" \
+      $clock $cells_added [::tcl::mathfunc::min {*}$means] [::tcl::mathfunc::max {*}$means]]
+  }
+} elseif {[llength $block_clock_pins] || [llength $sram_clock_pins]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  hang_macros [register_mean]
 }
+
 set_propagated_clock [all_clocks]
 legalize_cells
 detailed_placement {*}$placement_reach
@@ -432,8 +690,17 @@ repair_design
 repair_timing -setup -skip_last_gasp
 # A hold repair that runs out of buffers leaves its misses to sign-off
 # rather than stopping the stage, so the run goes on to a routed database
+report_checks -path_delay min -group_path_count 5000 -format end > $report_dir/4_cts_hold_endpoints.txt
+if {[info exists hold_buffer_cells]} {
+  unset_dont_use $hold_buffer_cells
+  set_opt_config -disable_buffer_pruning true
+}
 if {[catch {repair_timing -hold -hold_margin $hold_margin_ps} message]} {
   puts "hold repair stopped: $message"
+}
+if {[info exists hold_buffer_cells]} {
+  set_dont_use $hold_buffer_cells
+  set_opt_config -disable_buffer_pruning false
 }
 legalize_cells
 detailed_placement {*}$placement_reach

@@ -20,9 +20,8 @@ set_propagated_clock [all_clocks]
 # Routing
 # ----------------------------------------------------------------------------
 # Overflow left after the congestion iterations is handed to the detailed
-# router, since the route stage fails on any marker that it leaves. At the
-# top, the east half-row registers and the completion buffer meet over the
-# weight-map macros, where 324 overflows in 1.2 million of demand remained.
+# router. With the weight maps west of the completion buffer, 324
+# overflows in 1.2 million of demand remained at the top.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
 
@@ -44,14 +43,25 @@ repair_design
 repair_timing -setup -skip_last_gasp
 # A hold repair that runs out of buffers leaves its misses to sign-off
 # rather than stopping the stage, so the run goes on to a routed database
+if {[info exists hold_buffer_cells]} {
+  unset_dont_use $hold_buffer_cells
+  set_opt_config -disable_buffer_pruning true
+}
 if {[catch {repair_timing -hold -hold_margin $hold_margin_ps} message]} {
   puts "hold repair stopped: $message"
+}
+if {[info exists hold_buffer_cells]} {
+  set_dont_use $hold_buffer_cells
+  set_opt_config -disable_buffer_pruning false
 }
 legalize_cells
 detailed_placement {*}$placement_reach
 check_placement
-global_route -start_incremental
-global_route -end_incremental
+
+# The incremental route after repair runs no congestion iterations and
+# stopped on the top's few overflows, so the design is routed again whole
+global_route -congestion_iterations 50 -allow_congestion \
+  -congestion_report_file $report_dir/5_grt_congestion.rpt
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -125,19 +125,11 @@ if {$buffer_south < $core_margin_um || $buffer_south + $buffer_rows * $buffer_he
 # ----------------------------------------------------------------------------
 # Weight maps at the east end of the spine
 # ----------------------------------------------------------------------------
-# The completion buffer lies east of the maps. Its registers keep their
-# names after synthesis and are about half of its area, so its strip holds
-# twice their area at the placement density.
-set dbu [$db_block getDbUnitsPerMicron]
-set register_area 0.0
-foreach inst [$db_block getInsts] {
-  if {[string match "${completion_unit}.*" [$inst getName]]} {
-    set master [$inst getMaster]
-    set register_area [expr {$register_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  }
-}
-set completion_width [snap_up [expr {2 * $register_area / ($spine_height * $place_density)}] $site_um]
-set map_east     [expr {$core_east - $completion_width}]
+# The maps stand flush with the core's east edge, and the completion buffer
+# fills the spine between the standardizer and the maps. With the maps west
+# of the completion buffer, global routing left 324 overflows over them,
+# where the buffer's two halves and the east tiles' nets crossed.
+set map_east     $core_east
 set map_west     [expr {$map_east - 2 * $weight_width - $pair_channel_um}]
 set map_south    [snap_down [expr {$spine_south + ($spine_height - $weight_height) / 2}] $m4_pitch]
 set spine_centre [expr {$tile_west + $columns / 2 * $tile_pitch - $tile_channel / 2}]
@@ -145,5 +137,5 @@ if {$map_west < $spine_centre} {
   error "outline: the weight maps reach the spine centre"
 }
 
-puts [format "outline: core %.3f x %.3f um, tiles %.3f um apart (channel %.3f), completion strip %.1f um" \
-  $core_width $core_height $tile_pitch $tile_channel $completion_width]
+puts [format "outline: core %.3f x %.3f um, tiles %.3f um apart (channel %.3f), weight maps from %.3f um" \
+  $core_width $core_height $tile_pitch $tile_channel $map_west]

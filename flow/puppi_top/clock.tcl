@@ -29,5 +29,29 @@ set clock_macro_cluster_um   40
 set block_insertion_ps   140
 set block_buffer_ps      30
 
-# One BUFx4 with its short net between the tree roots, at SS
-set clock_delay_stage_ps 22
+# The builder's H-tree puts buffers over the tiles unless told not to, and
+# each tree buffer then moves to the middle of its loads
+set clock_obstruction_aware 1
+set clock_buffer_recentre   1
+
+# Delay cells for the leaf drivers' inputs, with their delay at SS on a
+# short net. The platform bars the xp cells against congestion, but a few
+# hundred in the spine's clock tree cost far fewer cells than BUFx4 stages.
+set clock_delay_cells {
+  HB4xp67_ASAP7_75t_L 55
+  HB3xp67_ASAP7_75t_L 43
+  HB2xp67_ASAP7_75t_L 31
+  HB1xp67_ASAP7_75t_L 21
+}
+
+# The SRAMs take 50 ps of hold at every corner. Clocked 60 ps ahead of the
+# registers, their inputs need no hold buffers, and their read data leave
+# earlier; the register-to-SRAM paths give up the 60 ps.
+set sram_clock_advance_ps 60
+
+# A macro's clock buffer, a BUFx12 for the SRAMs' 25 fF clock pins too,
+# counts 30 ps. It takes its clock from a branch net within 100 um, which
+# reaches the SRAMs in the corners of the buffer block.
+set sram_buffer_ps        30
+set hang_reach_um         100
+

@@ -77,9 +77,6 @@ set route_adjustment  0.25
 # broadcast, take the two rows beside the spine.
 set buffer_order      {charged_lane0 neutral_lane0 neutral_lane1 charged_lane1}
 
-# The unit that fills the spine east of the weight maps
-set completion_unit   u_completion_buffer
-
 # Macro pairs face each other across a channel of rows that holds their
 # multiplexers and read registers
 set pair_channel_um   10.8
@@ -155,6 +152,16 @@ set legalize_script   flow/lib/top_legalize.tcl
 # legalizer may move a cell further along it than its default reach
 set max_displacement  {2000 100}
 set dont_use_place    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_*}
+# Hold repair alone may use the delay cells, each of which stands for two
+# or three BUFx2, so the top stays under its cell ceiling
+set hold_buffer_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Markers that the detailed router leaves go on to the GDS, so that the top
+# reaches sign-off and its DRC lists them
+set route_keep_markers 1
 
 # ----------------------------------------------------------------------------
 # Checks
