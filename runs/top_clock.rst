@@ -162,4 +162,6 @@ With the maps at the east edge, global routing of run 21 had no overflow
 after 11 congestion rounds in 68 s, against 324 overflows after 50 rounds
 in 30 minutes in run 16, and setup repair took the worst path from -19.3 ps
 to +6.9 ps. The incremental route after repair stopped on congestion
-(GRT-0116), so the stage now routes the whole design again after repair.
+(GRT-0116), so where it stops the stage now routes the whole design again.
+The tile's incremental route still passes, and its databases from the
+clock tree and global route came out unchanged, byte for byte.

@@ -59,9 +59,14 @@ detailed_placement {*}$placement_reach
 check_placement
 
 # The incremental route after repair runs no congestion iterations and
-# stopped on the top's few overflows, so the design is routed again whole
-global_route -congestion_iterations 50 -allow_congestion \
-  -congestion_report_file $report_dir/5_grt_congestion.rpt
+# stopped on the top's few overflows, so there the design is routed again
+# whole
+global_route -start_incremental
+if {[catch {global_route -end_incremental} message]} {
+  puts "grt: incremental route stopped ($message), routing again whole"
+  global_route -congestion_iterations 50 -allow_congestion \
+    -congestion_report_file $report_dir/5_grt_congestion.rpt
+}
 
 # ----------------------------------------------------------------------------
 # Reports
