@@ -56,10 +56,12 @@ known 0 from the third clock edge after ``rst_n`` falls.
 
 (2) A trial global route of the placed top had no overflow on any layer,
 along the buffer block included, and neither had the route of run 15. In
-run 16, after 6,683 hold buffers, 324 overflows remained, none at the
-buffer block: they lie over the weight-map macros at the east end, where
-the east half-row registers meet the completion buffer. The floorplan
-check in CI does not yet cover the top.
+run 16, after 10,319 hold buffers, 324 overflows remained, none at the
+buffer block: they lay over the weight-map macros, where the east
+half-row registers met the completion buffer on both sides of the maps.
+With the maps at the core's east edge and the balanced tree of run 24, the
+top's global route has no overflow. The floorplan check in CI does not yet
+cover the top.
 
 Second review
 -------------

@@ -34,11 +34,25 @@ Run   Level       Stage        WNS (ps)   TNS (ps)  Hold    Overflow  DRC    Are
 15    puppi_top   global       -220.6     -62,896   -172    0         --     5,880      `Top clock tree`_
                   route
 16    puppi_top   clock tree   -11.6      -36       +10.0   --        --     5,882      `Top clock tree`_
+17    puppi_top   clock tree   --         --        --      --        --     --         `Balanced top tree and weight maps at the east edge`_
+18    puppi_top   clock tree   --         --        --      --        --     --         `Balanced top tree and weight maps at the east edge`_
+19    puppi_top   global       -19.9 (4)  --        -14.0   186       --     --         `Balanced top tree and weight maps at the east edge`_
+                  route
+20    puppi_top   clock tree   -85.3      --        --      --        --     --         `Balanced top tree and weight maps at the east edge`_
+21    puppi_top   global       +6.9       0         +10.1   0         --     --         `Balanced top tree and weight maps at the east edge`_
+                  route
+22    puppi_top   clock tree   --         --        --      --        --     --         `Balanced top tree and weight maps at the east edge`_
+23    puppi_top   clock tree   +3.7       0         --      --        --     5,252      `Balanced top tree and weight maps at the east edge`_
+24    puppi_top   global       +13.4      0         +6.6    0         --     5,314      `Balanced top tree and weight maps at the east edge`_
+                  route
+25    puppi_top   sign-off     +34.4      0         -20.7   --        6      5,314      `Routed top and its first sign-off runs`_
 ====  ==========  ===========  =========  ========  ======  ========  =====  =========  ===========================
 
 (1) Unplaced estimate with ideal wires and RVT cells only.
 
 (3) Trial global route of the placed top.
+
+(4) Before repair, in a trial global route of 10 congestion rounds.
 
 Records
 =======
@@ -49,4 +63,5 @@ Records
 .. include:: top_place.rst
 .. include:: tile_signoff.rst
 .. include:: top_clock.rst
+.. include:: top_route.rst
 .. include:: mutants.rst

@@ -9,35 +9,38 @@ and is hardened in ASAP7 at 943 ps (1.06 GHz, SS 0.63 V 100 C) as eight
 identical tiles (`puppi_tile`) and a top level (`puppi_top`) with ten SRAM
 macros.
 
-![Placed top: buffer block at the west end, four tiles above and four below the spine, weight maps at the east end](runs/puppi_top_place.png)
+![Routed top: buffer block at the west end, four tiles above and four below the spine, weight maps at the east edge](runs/puppi_top_route.png)
 
-The design is **not signed off**: the tile passes the full sign-off run,
-while the top has reached global routing and has no routed database, GDS
-or sign-off run yet. The table gives each target
-of the specification against the latest measured figure and the run that
-made it. RTL is frozen at `dddd159`.
+The design is **not signed off**. The tile passes the full sign-off run.
+The top is routed to GDS, and its full sign-off run (run 25b) passes 23
+checks, DRC and LVS among them, and fails on hold, slew, clock slew and
+port skew, IR drop, six routing markers and the RTL comparison, each
+listed in `signoff/pending`. The table gives each
+target of the specification against the latest measured figure and the
+run that made it. RTL is frozen at `dddd159`.
 
 | Target (specification) | Required | Measured | Run |
 |---|---|---|---|
 | Sign-off, tile (`signoff run`) | SIGNOFF PASS | **PASS**, 26 checks | run 10 |
-| Sign-off, top (`signoff run`) | SIGNOFF PASS | not run (no routed top yet) | -- |
-| Core clock at SS | 943 ps | tile +24.4 ps (sign-off); top +68.8 ps placed, -11.6 ps after the clock tree (flow's estimate) | runs 10, 16 |
-| Hold at FF | >= 0 | tile +7.8 ps (sign-off); top +10.0 ps after the clock tree (flow's repair, both corners) | runs 10, 16 |
-| Throughput, full-rate workload | 24 cycles per region | 24.00 | run 8 |
-| Latency, buffer read to output | <= 34 cycles | 28 | run 8 |
+| Sign-off, top (`signoff run`) | SIGNOFF PASS | **FAIL**: 23 checks pass; slack (hold), electrical, clocks, ir, routing and rtl fail | run 25b |
+| Core clock at SS | 943 ps | tile +24.4 ps; top +34.4 ps (sign-off) | runs 10, 25 |
+| Hold at FF | >= 0 | tile +7.8 ps; top **-17.8 ps** at FF and -20.7 ps at SS (13 and 3 endpoints, sign-off) | runs 10, 25 |
+| Throughput, full-rate workload | 24 cycles per region | 24.00 | run 8, sign-off run 25 |
+| Latency, buffer read to output | <= 34 cycles | 28 | run 8, sign-off run 25 |
 | Tile cells (C = 6) | about 26,000 | 21,309 routed | run 9 |
-| Top's own cells | about 16,000, ceiling 32,000 | 28,935 placed; **39,756 after the clock tree, over the ceiling** (6,683 hold buffers) | run 16 |
+| Top's own cells | about 16,000, ceiling 32,000 | 31,477 routed (27,262 synthesized) | run 25 |
 | Tile utilization | 54% | 54.41% (`make measure`) | run 9 |
 | Tile outline | 2:1, frozen | 104.976 x 54.000 um | run 9 |
-| Channels between tiles | <= 10 um | 5.424 um (`make measure`) | run 16 |
+| Channels between tiles | <= 10 um | 5.424 um (`make measure`) | run 25 |
 | Tile routing layers | M1 to M6 | M1 to M6, 0 DRC markers beyond stock rules | run 10 |
-| SLVT share | <= 35% per level | tile 17.77%, top 8.12% (`make measure`) | runs 9, 16 |
-| Top global-route overflow | 0 | **324** over the weight-map macros (none at the buffer block) | run 16 |
-| Static IR drop | 1% tile, 2% top | tile 0.28%; top not measured | run 10 |
-| Tile clock skew, insertion | -- | 37.8 ps, 150.1 ps at SS (sign-off) | run 10 |
+| Top routing layers | M1 to M7, M8 and M9 power | M2 to M7; **6 M4 spacing markers** where buffer macros abut | run 25 |
+| SLVT share | <= 35% per level | tile 17.77%, top 10.24% (`make measure`) | runs 9, 25 |
+| Top global-route overflow | 0 | 0 | run 24 |
+| Static IR drop | 1% tile, 2% top | tile 0.28%; top **VDD 13.55%, VSS 6.61%** | runs 10, 25 |
+| Clock skew, insertion | -- | tile 37.8 ps, 150.1 ps (sign-off); top registers 428 to 533 ps at SS (`make measure`) | runs 10, 25 |
 | Four-state simulation | no control output unknown | PASS, RTL and netlist | run 10 |
-| Scan shift | every chain | tile 4 chains of 680 and 681 flops, PASS; top FAIL on a netlist fault of run 16's clock tree, since fixed | runs 10, 16 |
-| Flat timing across the hierarchy | met at SS and FF | not run (no routed top yet) | -- |
+| Scan shift | every chain | tile 4 chains, PASS; top 36 chains (32 tile chains of 680 and 681 flops, 3 of 2,551 and one of 84), PASS | runs 10, 25 |
+| Flat timing across the hierarchy | met at SS and FF | setup +28.7 ps SS, +206.6 ps FF; **hold -20.7 ps SS, -17.8 ps FF** (`make measure`) | run 25 |
 
 Runs are described in `runs/runs.rst`; figures are from the flow's own
 reports at the commit that adds this table. The open items are listed in
