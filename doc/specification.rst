@@ -496,7 +496,7 @@ planned, the buffer was placed on both sides of them, and global routing
 left 324 overflows over the maps (run 16).
 
 The eight buffer macros form a block west of the tile columns, in two
-columns of four that span both tile rows. Each lane's bank A and bank B
+columns of four, one M4 pitch apart, that span both tile rows. Each lane's bank A and bank B
 macros face each other (MY against R0) across a cell channel that holds the
 bank multiplexer and read register, so one read bus per lane leaves the
 block and no tile net crosses a buffer macro. The weight maps stand at the
@@ -514,9 +514,9 @@ the spine centre and runs as a trunk east and west. The top's tree is
 balanced against each tile's insertion delay. In the implementation the
 tree builder makes the tree from the ``clk`` pin, keeping its buffers off
 the tiles and macros, and each tree buffer then moves to the middle of its
-loads. Each clock gate is cloned until a copy drives at most 16 registers,
-and the copies are the tree's sinks beside the free registers' leaf
-buffers. Delay cells then bring the mean clock arrival at every leaf
+loads. Each clock gate is cloned until a copy drives at most 16 registers
+within 40 um of half-perimeter, and the copies are the tree's sinks beside
+the free registers' leaf buffers, which are split to the same span. Delay cells then bring the mean clock arrival at every leaf
 driver, a gate copy or a leaf buffer, to that of the latest one, and are
 placed as near the root as the branches allow. Each tile's ``clk`` pin
 hangs on a branch net through a BUFx12 and delay cells, so that it arrives

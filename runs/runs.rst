@@ -46,6 +46,7 @@ Run   Level       Stage        WNS (ps)   TNS (ps)  Hold    Overflow  DRC    Are
 24    puppi_top   global       +13.4      0         +6.6    0         --     5,314      `Balanced top tree and weight maps at the east edge`_
                   route
 25    puppi_top   sign-off     +34.4      0         -20.7   --        6      5,314      `Routed top and its first sign-off runs`_
+26    puppi_top   sign-off     -7.9       -7.9      -16.6   0         0      5,606      `Run 26: leaf spans, SRAM spacing and repair margins`_
 ====  ==========  ===========  =========  ========  ======  ========  =====  =========  ===========================
 
 (1) Unplaced estimate with ideal wires and RVT cells only.

@@ -94,14 +94,59 @@ estimate.
 
 The rtl check matched 7,780 registers and left 27 of the RTL and 62 of the
 netlist without a partner, among them ``sum0``, ``sum1``, the two ready
-registers and part of ``u_central_reduction.tree0``; the registers that
+registers and part of ``u_central_reduction.tree0``. The registers that
 differ (``return_sum0[1]``, ``return_sum1[1]`` and the tiles'
-``chg_slot1[0]``) are fed by them. Synthesis merging equal registers is
-the likely cause; this was not proved, and the bench passes on both
-netlists.
+``chg_slot1[0]``) are fed by them. Whether synthesis renamed or merged the
+unpaired registers was not found, and the bench passes on both netlists.
 
 An ECO on the routed database was tried in the top's ``eco.tcl``: 9 slew
 buffers and 64 HB4xp67 at the hold endpoints within 5 ps at SS and FF,
 with the touched nets' wires removed and an incremental global route. Its
 detailed route started over from the guides and reached 914,000 markers
 at 60% of the first iteration, so it was stopped and left out of the flow.
+
+Run 26: leaf spans, SRAM spacing and repair margins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 26 rebuilt the top from synthesis with four changes drawn from run 25b:
+gate copies and the tree builder's leaf buffers are halved across their
+longer side until each leaf net spans at most 40 um of half-perimeter
+(528 gate copies, 98 leaf buffer twins); stacked buffer macros stand one
+M4 pitch apart; repair_design keeps 15% slew margin; global route repairs
+hold with 12 ps to spare. A hold margin of 20 ps gave 3,984 endpoints at
+global route, whose repair had not finished one iteration after 27
+minutes, so it was stopped. Detailed routing took 28 minutes and ended
+with no marker. The full sign-off run (``--record``) ended::
+
+   SIGNOFF FAIL puppi_top (not signed off): 23 passed; failed: routing;
+   open: rtl, ir, slack, clocks, electrical
+
+``routing`` failed only on the stale pending row for the six markers,
+which is gone now.
+
+=============  ==========================================  ==========================================
+Check          Run 25b                                     Run 26
+=============  ==========================================  ==========================================
+routing        6 M4 markers at abutted buffer macros       none
+slack          setup +34.4 ps; hold -20.7 ps SS, -17.8 ps  setup -7.9 ps (rgn_neu_first to
+               FF (13 endpoints)                           rgn_neu_ready_reg); hold -16.6 ps FF
+                                                           (11 endpoints), -7.6 ps TT, none at SS
+electrical     68 pins over 320 ps at SS                   22 pins at SS, worst 414.9 ps at a
+                                                           dummy load on a branch net
+clocks         slew at TT over 60 ps at 107 registers;     slew at TT over 60 ps at 2 registers
+               port skew 52.7 ps                           (74.9 ps); port skew passes
+ir             VDD 13.55%, VSS 6.61%                       VDD 13.62%, VSS 11.50%
+rtl            174 registers differ                        the same
+cells          31,477                                      33,836
+=============  ==========================================  ==========================================
+
+DRC (180 of 900 windows), LVS, gatesim, equiv, mutants, power (170.07
+mW) and goals pass as in run 25b. The project's own checks on run 26:
+channels 5.424 um and SLVT 10.16% pass, scan shift passes on 36 chains,
+every clock sink is clocked (registers 329 to 535 ps at SS including the
+tiles' pins), and flat timing fails: setup -14.3 ps at SS, hold -16.5 ps
+at FF, with paths out of the tiles at -6.3 ps hold at FF. The top's own
+cells are over the ceiling of 32,000. The IR drop was not analysed
+further: the VDD drop sits at the buffer block, 40 um from the nearest
+VDD bumps, and the grid between the bumps and the SRAM pins is the next
+thing to read.

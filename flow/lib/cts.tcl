@@ -60,26 +60,50 @@ if {[info exists hard_blocks]} {
 # Clock gates as sinks of the tree
 # ----------------------------------------------------------------------------
 # Where a block sets clock_gate_fanout, each gate is cloned until every copy
-# drives at most that many registers, neighbours along x, and stands amid
-# them. The tree is then built on the root nets alone, so it balances the
+# drives at most that many registers within clock_leaf_span_um, and stands
+# amid them. The tree is then built on the root nets alone, so it balances the
 # gates as its sinks and builds nothing below them.
+# Loads are halved across their longer side until a group holds at most
+# limit loads within span_um, so that no leaf net reaches far. Sorting
+# along x alone had put a gate's registers in the buffer block's channel,
+# 168 um tall, on one copy.
+proc bisect_loads {loads limit span_um} {
+  global dbu
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set dx [expr {[::tcl::mathfunc::max {*}$xs] - [::tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[::tcl::mathfunc::max {*}$ys] - [::tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] <= $limit && ($dx + $dy) <= $span_um * $dbu || [llength $loads] < 2} {
+    return [list $loads]
+  }
+  set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect_loads [lrange $sorted 0 [expr {$half - 1}]] $limit $span_um] \
+                 [bisect_loads [lrange $sorted $half end] $limit $span_um]]
+}
+
+proc load_points {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list $iterm [[$iterm getBBox] xCenter] [[$iterm getBBox] yCenter]]
+    }
+  }
+  return $loads
+}
+
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set tree_options {}
 if {[info exists clock_gate_fanout]} {
   set block  [ord::get_db_block]
   set clones 0
   foreach gate [get_cells -hierarchical -filter "is_clock_gate == 1"] {
     set inst  [sta::sta_to_db_inst $gate]
-    set loads {}
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads [list $iterm [[$iterm getBBox] xCenter] [[$iterm getBBox] yCenter]]
-      }
-    }
-    set loads [lsort -integer -index 1 $loads]
-    set groups [expr {max(1, int(ceil(double([llength $loads]) / $clock_gate_fanout)))}]
-    set size   [expr {int(ceil(double([llength $loads]) / $groups))}]
-    for {set group 0} {$group < $groups} {incr group} {
-      set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set loads [load_points [[$inst findITerm GCLK] getNet]]
+    if {![llength $loads]} continue
+    set groups [bisect_loads $loads $clock_gate_fanout $clock_leaf_span_um]
+    for {set group 0} {$group < [llength $groups]} {incr group} {
+      set members [lindex $groups $group]
       if {$group == 0} {
         set copy $inst
       } else {
@@ -143,6 +167,35 @@ if {[info exists clock_obstruction_aware] && $clock_obstruction_aware} {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_um {*}$tree_options
+
+# The builder's leaf buffers of the free registers, which are few and far
+# apart, drove groups up to 110 um wide, with up to 190 ps of slew at a
+# register. Each such group is halved as the gates' groups are, and each
+# half gets a twin of its buffer on the same branch.
+if {[info exists clock_leaf_span_um]} {
+  set twins 0
+  foreach cell [get_cells clkbuf_leaf_*] {
+    set inst [sta::sta_to_db_inst $cell]
+    set output [[$inst findITerm Y] getNet]
+    set groups [bisect_loads [load_points $output] $clock_cluster_size $clock_leaf_span_um]
+    for {set group 1} {$group < [llength $groups]} {incr group} {
+      set twin [odb::dbInst_create [ord::get_db_block] [$inst getMaster] [$inst getName]_split$group]
+      [$twin findITerm A] connect [[$inst findITerm A] getNet]
+      set net [odb::dbNet_create [ord::get_db_block] [$output getName]_split$group]
+      $net setSigType CLOCK
+      [$twin findITerm Y] connect $net
+      foreach member [lindex $groups $group] {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $twin setLocation {*}[$inst getLocation]
+      $twin setPlacementStatus PLACED
+      incr twins
+    }
+  }
+  puts "cts: $twins leaf buffer twins for groups wider than $clock_leaf_span_um um"
+}
 
 # Each tree buffer moves to the middle of what it drives, leaves first, so
 # that no leaf net spans a tile to reach a buffer left at a core edge
@@ -275,7 +328,6 @@ foreach driver [lsort -unique $drivers] {
 # through the smallest clock buffer placed at the leaf. The buffer is made
 # in the database directly, since insert_buffer needs fresh parasitics each
 # time, which at the top's 350 leaves took most of the stage.
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set leaf_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
 proc hang_on_tree {iterm x y name} {
   global leaf_buffers leaf_master
@@ -686,7 +738,11 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 report_clock_skew > $report_dir/4_cts_skew_tree.txt
-repair_design
+if {[info exists repair_slew_margin]} {
+  repair_design -slew_margin $repair_slew_margin
+} else {
+  repair_design
+}
 repair_timing -setup -skip_last_gasp
 # A hold repair that runs out of buffers leaves its misses to sign-off
 # rather than stopping the stage, so the run goes on to a routed database

@@ -38,8 +38,15 @@ global_route -congestion_iterations 50 -verbose -allow_congestion \
 # Hold is repaired with 10 ps to spare, since flat timing across the tile's
 # edge reads hold 4 to 6 ps worse than the tile alone
 set hold_margin_ps 10
+if {[info exists route_hold_margin_ps]} {
+  set hold_margin_ps $route_hold_margin_ps
+}
 estimate_parasitics -global_routing
-repair_design
+if {[info exists repair_slew_margin]} {
+  repair_design -slew_margin $repair_slew_margin
+} else {
+  repair_design
+}
 repair_timing -setup -skip_last_gasp
 # A hold repair that runs out of buffers leaves its misses to sign-off
 # rather than stopping the stage, so the run goes on to a routed database

@@ -67,10 +67,10 @@ set buffer_rows  [expr {[llength $buffers] / 2}]
 # global router keeps 75% of each, cell pins and local wiring take half of
 # M2, and the spine's own M6 straps take 12% of M6. That leaves about 36
 # tracks per um, so the cut line needs 30 um. The weight maps need 42 um and
-# a halo each side, 46.3 um. The buffer columns of four 42 um macros span
-# the south pin strip, both tile rows and the spine, which with the tile at
-# 54.0 um sets it at 168 - 3.24 - 2 x 54.0 = 56.76 um, or 211 rows
-# (56.97 um).
+# a halo each side, 46.3 um. The buffer columns of four 42 um macros, one
+# M4 pitch apart, span the south pin strip, both tile rows and the spine,
+# which with the tile at 54.0 um sets it at 168.144 - 3.24 - 2 x 54.0 =
+# 56.90 um, or 211 rows (56.97 um).
 foreach strap $pdn_straps {
   lassign $strap layer width spacing pitch
   if {$layer eq "M6"} {
@@ -86,7 +86,13 @@ set map_height    [expr {$weight_height + 2 * $macro_halo_um}]
 # port buffers of the south pins. Without it those buffers sit a tile's
 # height from the nearest row and cannot be legalized.
 set south_strip   [expr {$macro_halo_um + $south_strip_rows * $row_um}]
-set column_height [expr {$buffer_rows * $buffer_height - 2 * $tile_height - $south_strip}]
+# Stacked buffer macros stand one M4 pitch apart. Abutted, the M4 pin at
+# the lower corner of each upper macro broke the spacing rule against the
+# macro below (six markers in run 25).
+set buffer_gap    [layer_pitch M4]
+set buffer_pitch  [expr {$buffer_height + $buffer_gap}]
+set buffer_column [expr {$buffer_rows * $buffer_pitch - $buffer_gap}]
+set column_height [expr {$buffer_column - 2 * $tile_height - $south_strip}]
 set spine_height  [snap_up [expr {max($cut_height, $map_height, $column_height)}] $row_um]
 puts [format "outline: spine %.2f um (cut line %.1f, weight maps %.1f, buffer columns %.2f)" \
   $spine_height $cut_height $map_height $column_height]
@@ -117,8 +123,8 @@ set spine_north   $upper_row_y
 
 # Buffer columns, centred on the core and on the M4 pitch of their pins
 set m4_pitch      [layer_pitch M4]
-set buffer_south  [snap_down [expr {$core_margin_um + ($core_height - $buffer_rows * $buffer_height) / 2}] $m4_pitch]
-if {$buffer_south < $core_margin_um || $buffer_south + $buffer_rows * $buffer_height > $core_margin_um + $core_height} {
+set buffer_south  [snap_down [expr {$core_margin_um + ($core_height - $buffer_column) / 2}] $m4_pitch]
+if {$buffer_south < $core_margin_um || $buffer_south + $buffer_column > $core_margin_um + $core_height} {
   error "outline: the buffer columns do not fit the core height"
 }
 

@@ -17,6 +17,10 @@ set hold_margin_ps     10
 set gates_as_leaves    0
 set clock_gate_fanout  16
 
+# A leaf net, below a gate copy or a leaf buffer, spans at most 40 um of
+# half-perimeter. Wider ones left up to 190 ps of clock slew at TT.
+set clock_leaf_span_um 40
+
 # The tree builder takes the gate copies for macros, which it clusters by
 # four over 210 um, so each cluster net spanned much of the spine. They are
 # clustered like registers instead.

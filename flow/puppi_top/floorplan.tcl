@@ -38,7 +38,7 @@ foreach inst $buffers {
   if {$row < 0} {
     error "floorplan: ${kind}_$lane has no row in buffer_order"
   }
-  set y [expr {$buffer_south + ($buffer_rows - 1 - $row) * $buffer_height}]
+  set y [expr {$buffer_south + ($buffer_rows - 1 - $row) * $buffer_pitch}]
   if {$bank eq "a"} {
     fix_macro $inst $buffer_west $y MY
   } else {

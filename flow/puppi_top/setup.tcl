@@ -153,8 +153,17 @@ set legalize_script   flow/lib/top_legalize.tcl
 set max_displacement  {2000 100}
 set dont_use_place    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_*}
 # Hold repair alone may use the delay cells, each of which stands for two
-# or three BUFx2, so the top stays under its cell ceiling
+# or three BUFx2
 set hold_buffer_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# The routed top's extracted wires gave 68 pins over the 320 ps slew limit,
+# most of them test_se pins of the clock gate copies, and 13 hold misses at
+# FF after a repair with 10 ps to spare at global route (run 25)
+set repair_slew_margin   15
+set route_hold_margin_ps 12
 
 # ----------------------------------------------------------------------------
 # Routing
