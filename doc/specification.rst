@@ -535,9 +535,12 @@ The top routes signals on M1 to M7, and M8 and M9 carry power. Its grid has
 M7 straps that land on the tiles' M6 pins and on the spine's M6 straps, and
 an M8 and M9 mesh above. Each rail's bumps lie on a 50 um grid, the two
 rails offset by 25 um in x and y, and each bump is modelled as feed points
-across a 16 um pad on M9. Each SRAM macro is counted at 3 mW. The static
-drop of 3% per rail is shared as 1.0% in the tile and 2.0% at the top, since
-the drops of the two levels add.
+across a 16 um pad on M9. The mesh straps are 2 um wide, the widest that the
+kit's rules allow, and each net has one every 10 um in both directions.
+Because 50 um is an odd multiple of 10 um, every bump lies over a strap of
+its own net. Each SRAM macro is counted at 3 mW. The static drop of 3% per
+rail is shared as 1.0% in the tile and 2.0% at the top, since the drops of
+the two levels add.
 
 RTL freeze
 ==========

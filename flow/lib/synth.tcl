@@ -86,6 +86,22 @@ foreach name [expr {[info exists hard_blocks] ? $hard_blocks : {}}] {
 # ----------------------------------------------------------------------------
 # No clockgate pass: the RTL gates every enabled group through clock_gate,
 # and a gate inferred here would tie its test enable low and stop shifting.
+# Register arrays become single-bit flops with the names that the RTL gives
+# them before synthesis can share their write ports. Shared ports make wide
+# words, and flops named after word and bit then no longer match the RTL. A
+# flop also takes the name of the wire inside its own module, because after
+# flattening the shorter name of the parent's wire would win.
+if {[info exists synth_rtl_register_names] && $synth_rtl_register_names} {
+  yosys proc
+  flatten
+  opt_clean
+  memory_collect
+  memory_map
+  opt_clean
+  simplemap {t:$*dff*}
+  yosys rename -wire -suffix _reg {t:$_*DFF*}
+}
+
 synth -top $design_name -flatten -noabc
 opt -purge
 

@@ -59,6 +59,10 @@ set clock_period_ps  943
 set abc_load_ff      3.9
 set dont_use_synth   {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}
 
+# Flops take their RTL names before synthesis, so that the RTL comparison
+# pairs them
+set synth_rtl_register_names 1
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
@@ -103,19 +107,27 @@ set south_layer       M5
 # Power grid: layer, width, spacing, pitch and offset in um. M5 and M6 repeat
 # the tile's straps in the spine and run over the SRAMs. M7 alternates VDD
 # and VSS every 5.4 um, so each tile M6 pin meets a strap of its net every
-# 10.8 um. M8 and M9 lie under the bumps, which sit on a 50 um grid with VSS
-# at 25 um from the die origin and VDD 25 um further in x and y. pdngen
-# starts each layer with VSS and counts the offset to a strap's centre.
+# 10.8 um. The bumps sit on a 50 um grid with VSS at 25 um from the die
+# origin and VDD 25 um further in x and y. pdngen starts each layer with VSS
+# and counts the offset to a strap's centre.
 set bump_pitch_um     50.0
 set bump_origin_um    25.0
+
+# M8 and M9 form a mesh of 2 um straps, the deck's widest, with each net
+# every 10 um. 10 um is 50/5, so each bump lies over a strap of its own
+# net. Run 26 had one 1.6 um strap per bump and net, and its drop reached
+# 13.6% at the buffer block, far from the VDD straps.
+set mesh_width_um     2.0
+set mesh_pitch_um     10.0
+set mesh_offset_um    [expr {fmod($bump_origin_um, $mesh_pitch_um) - $core_margin_um}]
 set pdn_pin_layers    {M9}
 set pdn_rails         {M1 M2}
 set pdn_straps [list \
   {M5  0.120  0.072   5.40   0.300} \
   {M6  0.288  0.096   5.40   0.513} \
   {M7  0.544  4.856  10.80   2.000} \
-  [list M8 1.600 [expr {$bump_pitch_um / 2 - 1.6}] $bump_pitch_um [expr {$bump_origin_um - $core_margin_um}]] \
-  [list M9 1.600 [expr {$bump_pitch_um / 2 - 1.6}] $bump_pitch_um [expr {$bump_origin_um - $core_margin_um}]] \
+  [list M8 $mesh_width_um [expr {$mesh_pitch_um / 2 - $mesh_width_um}] $mesh_pitch_um $mesh_offset_um] \
+  [list M9 $mesh_width_um [expr {$mesh_pitch_um / 2 - $mesh_width_um}] $mesh_pitch_um $mesh_offset_um] \
 ]
 # V6 cuts at pdngen's default pitch break the via spacing rule, and V8
 # arrays break the stream's via shapes, so both get a cut pitch
@@ -123,10 +135,15 @@ set pdn_connects      {{M1 M2} {M2 M5} {M5 M6} {M6 M7 {0.34 0.08}} {M7 M8} {M8 M
 
 # Macro grids: cells, halo in um, layers joined and cut pitch. The SRAMs'
 # M4 pins meet the core M5 straps over them. A tile's M6 pins meet the M7
-# straps, and its halo keeps the spine's M5 straps off its pin edge.
+# straps. The tile grid's halo is half the placement halo, so the spine's
+# M5 straps cross the rails of its outer rows, and pdngen trims them back to
+# those rails, away from the tile's M5 pins. With the full halo the straps
+# stopped at the first M6 strap, and the outer rows had no via along the
+# spine.
+set pdn_tile_halo_um  [expr {$macro_halo_um / 2}]
 set pdn_macro_grids [list \
   [list sram [list $buffer_macro $weight_macro] 0.0  {M4 M5}] \
-  [list tile $hard_blocks $macro_halo_um {M6 M7 {0.34 0.08}}] \
+  [list tile $hard_blocks $pdn_tile_halo_um {M6 M7 {0.34 0.08}}] \
 ]
 
 # M8 and M9 carry no resistance in the kit's RC file, which stops the
