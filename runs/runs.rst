@@ -47,6 +47,7 @@ Run   Level       Stage        WNS (ps)   TNS (ps)  Hold    Overflow  DRC    Are
                   route
 25    puppi_top   sign-off     +34.4      0         -20.7   --        6      5,314      `Routed top and its first sign-off runs`_
 26    puppi_top   sign-off     -7.9       -7.9      -16.6   0         0      5,606      `Run 26: leaf spans, SRAM spacing and repair margins`_
+27    puppi_top   sign-off     -4.8       -4.8      -9.9    0         0      5,509      `Run 27: power mesh and register names`_
 ====  ==========  ===========  =========  ========  ======  ========  =====  =========  ===========================
 
 (1) Unplaced estimate with ideal wires and RVT cells only.
@@ -65,4 +66,5 @@ Records
 .. include:: tile_signoff.rst
 .. include:: top_clock.rst
 .. include:: top_route.rst
+.. include:: top_power.rst
 .. include:: mutants.rst

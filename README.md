@@ -13,8 +13,8 @@ macros.
 
 The design is **not signed off**. The tile passes the full sign-off run.
 The top is routed to GDS with no routing marker, and its full sign-off run
-(run 26) passes 23 checks, DRC and LVS among them, and leaves setup and
-hold, slew, clock slew at two registers, IR drop and the RTL comparison
+(run 27) passes 24 checks, DRC and LVS among them, and leaves setup and
+hold, slew, clock slew at two registers, VDD drop and the RTL comparison
 open, each listed in `signoff/pending`. The table gives each
 target of the specification against the latest measured figure and the
 run that made it. RTL is frozen at `dddd159`.
@@ -22,25 +22,25 @@ run that made it. RTL is frozen at `dddd159`.
 | Target (specification) | Required | Measured | Run |
 |---|---|---|---|
 | Sign-off, tile (`signoff run`) | SIGNOFF PASS | **PASS**, 26 checks | run 10 |
-| Sign-off, top (`signoff run`) | SIGNOFF PASS | **FAIL**: 23 checks pass; slack, electrical, clocks, ir and rtl open | run 26 |
-| Core clock at SS | 943 ps | tile +24.4 ps; top **-7.9 ps** on one port path (sign-off; +34.4 ps in run 25) | runs 10, 26 |
-| Hold at FF | >= 0 | tile +7.8 ps; top **-16.6 ps** at FF on 11 endpoints (sign-off) | runs 10, 26 |
-| Throughput, full-rate workload | 24 cycles per region | 24.00 | run 8, sign-off run 26 |
-| Latency, buffer read to output | <= 34 cycles | 28 | run 8, sign-off run 26 |
+| Sign-off, top (`signoff run`) | SIGNOFF PASS | **OPEN**: 24 checks pass; slack, electrical, clocks, ir and rtl open | run 27 |
+| Core clock at SS | 943 ps | tile +24.4 ps; top **-4.8 ps** on one port path (sign-off) | runs 10, 27 |
+| Hold at FF | >= 0 | tile +7.8 ps; top **-9.9 ps** at FF on 3 endpoints (sign-off) | runs 10, 27 |
+| Throughput, full-rate workload | 24 cycles per region | 24.00 | run 8, sign-off run 27 |
+| Latency, buffer read to output | <= 34 cycles | 28 | run 8, sign-off run 27 |
 | Tile cells (C = 6) | about 26,000 | 21,309 routed | run 9 |
-| Top's own cells | about 16,000, ceiling 32,000 | **33,836 routed, over the ceiling** (27,262 synthesized; 31,477 in run 25) | run 26 |
+| Top's own cells | about 16,000, ceiling 32,000 | **32,973 routed, over the ceiling** (27,348 synthesized) | run 27 |
 | Tile utilization | 54% | 54.41% (`make measure`) | run 9 |
 | Tile outline | 2:1, frozen | 104.976 x 54.000 um | run 9 |
-| Channels between tiles | <= 10 um | 5.424 um (`make measure`) | run 26 |
+| Channels between tiles | <= 10 um | 5.424 um (`make measure`) | run 27 |
 | Tile routing layers | M1 to M6 | M1 to M6, 0 DRC markers beyond stock rules | run 10 |
-| Top routing layers | M1 to M7, M8 and M9 power | M2 to M7 signals, no marker (sign-off routing) | run 26 |
-| SLVT share | <= 35% per level | tile 17.77%, top 10.16% (`make measure`) | runs 9, 26 |
-| Top global-route overflow | 0 | 0 | run 26 |
-| Static IR drop | 1% tile, 2% top | tile 0.28%; top **VDD 13.62%, VSS 11.50%** | runs 10, 26 |
-| Clock skew, insertion | -- | tile 37.8 ps, 150.1 ps (sign-off); top sinks 329 to 535 ps at SS, tiles' pins included (`make measure`) | runs 10, 26 |
+| Top routing layers | M1 to M7, M8 and M9 power | M2 to M7 signals, no marker (sign-off routing) | run 27 |
+| SLVT share | <= 35% per level | tile 17.77%, top 8.83% (`make measure`) | runs 9, 27 |
+| Top global-route overflow | 0 | 0 | run 27 |
+| Static IR drop | 1% tile, 2% top | tile 0.28%; top **VDD 4.24%**, VSS 1.94% | runs 10, 27 |
+| Clock skew, insertion | -- | tile 37.8 ps, 150.1 ps (sign-off); top sinks 313 to 523 ps at SS, tiles' pins included (`make measure`) | runs 10, 27 |
 | Four-state simulation | no control output unknown | PASS, RTL and netlist | run 10 |
 | Scan shift | every chain | tile 4 chains, PASS; top 36 chains (32 tile chains of 680 and 681 flops, 3 of 2,551 and one of 84), PASS | runs 10, 26 |
-| Flat timing across the hierarchy | met at SS and FF | **setup -14.3 ps SS**, +207.2 ps FF; hold +1.1 ps SS, **-16.5 ps FF** (`make measure`) | run 26 |
+| Flat timing across the hierarchy | met at SS and FF | **setup -10.1 ps SS**, +228.5 ps FF; hold **-8.0 ps SS**, **-9.9 ps FF** (`make measure`) | run 27 |
 
 Runs are described in `runs/runs.rst`; figures are from the flow's own
 reports at the commit that adds this table. The open items are listed in
