@@ -535,12 +535,17 @@ The top routes signals on M1 to M7, and M8 and M9 carry power. Its grid has
 M7 straps that land on the tiles' M6 pins and on the spine's M6 straps, and
 an M8 and M9 mesh above. Each rail's bumps lie on a 50 um grid, the two
 rails offset by 25 um in x and y, and each bump is modelled as feed points
-across a 16 um pad on M9. The mesh straps are 2 um wide, the widest that the
-kit's rules allow, and each net has one every 10 um in both directions.
-Because 50 um is an odd multiple of 10 um, every bump lies over a strap of
-its own net. Each SRAM macro is counted at 3 mW. The static drop of 3% per
-rail is shared as 1.0% in the tile and 2.0% at the top, since the drops of
-the two levels add.
+across a 16 um pad over M9, on each M9 strap of its net under the pad. The
+mesh straps are 2 um wide, the widest that the kit's rules allow, with 1 um
+to the next strap at least, and each net has one every 50/7 um (7.14 um) in
+both directions, with the other net's half-way between. Because 50 um is an
+odd multiple of half that pitch, every bump lies over a strap of its own net,
+and its pad spans three. Over the SRAMs a macro grid adds M5 straps, 0.312 um
+wide with each net every 2.16 um, which meet the macros' M4 pins, and M7
+straps with each net every 5.4 um, which join the M6 straps and the mesh.
+Each SRAM macro is counted at 3 mW. The static drop of 3% per rail is shared
+as 1.0% in the tile and 2.0% at the top, since the drops of the two levels
+add.
 
 RTL freeze
 ==========
@@ -549,6 +554,15 @@ The RTL was frozen at commit ``dddd159``, with the tile and top outlines of
 the table in "Floorplan and clocking". A later change to ``rtl/`` needs a
 reason from a report, a review finding or a failing test, given in its
 commit message.
+
+Changes since the freeze:
+
+- Slot 1 of a charged pair takes the odd word of the pair, so with an even C
+  its lowest bit is always 1. The charged feeder and the broadcast register
+  only its upper bits and drive the lowest bit as a constant. The reason is
+  sign-off's RTL comparison of run 27: synthesis removed the seven registers
+  that held the constant bit, so the tiles' ``chg_slot1[0]`` inputs had no
+  register partner and differed from the RTL in the first cycles.
 
 Sizing parameter
 ================

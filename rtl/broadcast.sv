@@ -2,7 +2,11 @@
 // broadcast.sv  Registered fan-out of operands and loads
 // ============================================================================
 
-module broadcast (
+module broadcast #(
+  // Slot 1 carries the odd word of each pair; with an even number of
+  // charged slots per tile its lowest bit is always 1
+  parameter bit SLOT1_ODD = 1'b0
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        test_se,
@@ -108,7 +112,15 @@ module broadcast (
   logic [9:0]  centre_phi1;
   logic [15:0] centre_we;
   logic [2:0]  centre_slot0;
-  logic [2:0]  centre_slot1;
+  // With SLOT1_ODD only slot 1's upper bits are registered, so that no
+  // register holds a constant
+  localparam int SLOT1_LOW = SLOT1_ODD ? 1 : 0;
+
+  logic [2:SLOT1_LOW] centre_slot1;
+  logic [2:SLOT1_LOW] upper_west_slot1_q;
+  logic [2:SLOT1_LOW] upper_east_slot1_q;
+  logic [2:SLOT1_LOW] lower_west_slot1_q;
+  logic [2:SLOT1_LOW] lower_east_slot1_q;
   logic [34:0] centre_data0;
   logic [34:0] centre_data1;
   logic        centre_neutral_clk;
@@ -152,7 +164,7 @@ module broadcast (
 
   always_ff @(posedge centre_load_clk) begin
     centre_slot0 <= load_slot0;
-    centre_slot1 <= load_slot1;
+    centre_slot1 <= load_slot1[2:SLOT1_LOW];
     centre_data0 <= load_data0;
     centre_data1 <= load_data1;
   end
@@ -209,7 +221,7 @@ module broadcast (
   (* keep *)
   always_ff @(posedge upper_west_load_clk) begin
     upper_west_chg_slot0 <= centre_slot0;
-    upper_west_chg_slot1 <= centre_slot1;
+    upper_west_slot1_q   <= centre_slot1;
     upper_west_chg_data0 <= centre_data0;
     upper_west_chg_data1 <= centre_data1;
   end
@@ -266,7 +278,7 @@ module broadcast (
   (* keep *)
   always_ff @(posedge upper_east_load_clk) begin
     upper_east_chg_slot0 <= centre_slot0;
-    upper_east_chg_slot1 <= centre_slot1;
+    upper_east_slot1_q   <= centre_slot1;
     upper_east_chg_data0 <= centre_data0;
     upper_east_chg_data1 <= centre_data1;
   end
@@ -322,7 +334,7 @@ module broadcast (
   (* keep *)
   always_ff @(posedge lower_west_load_clk) begin
     lower_west_chg_slot0 <= centre_slot0;
-    lower_west_chg_slot1 <= centre_slot1;
+    lower_west_slot1_q   <= centre_slot1;
     lower_west_chg_data0 <= centre_data0;
     lower_west_chg_data1 <= centre_data1;
   end
@@ -378,7 +390,7 @@ module broadcast (
   (* keep *)
   always_ff @(posedge lower_east_load_clk) begin
     lower_east_chg_slot0 <= centre_slot0;
-    lower_east_chg_slot1 <= centre_slot1;
+    lower_east_slot1_q   <= centre_slot1;
     lower_east_chg_data0 <= centre_data0;
     lower_east_chg_data1 <= centre_data1;
   end
@@ -387,6 +399,22 @@ module broadcast (
   always_ff @(posedge clk) begin
     lower_east_dr2_min <= cfg_dr2_min;
     lower_east_dr2_max <= cfg_dr2_max;
+  end
+
+  // ==========================================================================
+  // Slot 1 outputs
+  // ==========================================================================
+
+  if (SLOT1_ODD) begin : g_slot1_odd
+    assign upper_west_chg_slot1 = {upper_west_slot1_q, 1'b1};
+    assign upper_east_chg_slot1 = {upper_east_slot1_q, 1'b1};
+    assign lower_west_chg_slot1 = {lower_west_slot1_q, 1'b1};
+    assign lower_east_chg_slot1 = {lower_east_slot1_q, 1'b1};
+  end else begin : g_slot1_any
+    assign upper_west_chg_slot1 = upper_west_slot1_q;
+    assign upper_east_chg_slot1 = upper_east_slot1_q;
+    assign lower_west_chg_slot1 = lower_west_slot1_q;
+    assign lower_east_chg_slot1 = lower_east_slot1_q;
   end
 
 endmodule

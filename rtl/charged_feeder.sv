@@ -38,6 +38,12 @@ module charged_feeder #(
   localparam logic [2:0] LAST_REGION = 3'd5;
   localparam logic [4:0] READ_STEPS  = 5'(4 * CHARGED_PER_TILE);
 
+  // Slot 1 takes the odd word of each pair. With an even number of charged
+  // slots per tile its lowest bit is always 1, and only the upper bits are
+  // registered, so that no register holds a constant.
+  localparam bit SLOT1_ODD = (CHARGED_PER_TILE % 2 == 0);
+  localparam int SLOT1_LOW = SLOT1_ODD ? 1 : 0;
+
   // ==========================================================================
   // Load sequence
   // ==========================================================================
@@ -179,7 +185,8 @@ module charged_feeder #(
   logic [2:0] read_tile0_1;
   logic [2:0] read_tile1_1;
   logic [2:0] read_slot0_1;
-  logic [2:0] read_slot1_1;
+  logic [2:SLOT1_LOW] read_slot1_1;
+  logic [2:SLOT1_LOW] load_slot1_q;
   logic       read_clk_1;
 
   logic       read_valid_2;
@@ -210,7 +217,7 @@ module charged_feeder #(
     read_tile0_1 <= tile0;
     read_tile1_1 <= tile1;
     read_slot0_1 <= slot0;
-    read_slot1_1 <= slot1;
+    read_slot1_1 <= slot1[2:SLOT1_LOW];
   end
 
   clock_gate u_read_gate_2 (
@@ -225,12 +232,18 @@ module charged_feeder #(
     read_tile0_2 <= read_tile0_1;
     read_tile1_2 <= read_tile1_1;
     load_slot0   <= read_slot0_1;
-    load_slot1   <= read_slot1_1;
+    load_slot1_q <= read_slot1_1;
   end
 
   // ==========================================================================
   // Load bus, t+2
   // ==========================================================================
+
+  if (SLOT1_ODD) begin : g_slot1_odd
+    assign load_slot1 = {load_slot1_q, 1'b1};
+  end else begin : g_slot1_any
+    assign load_slot1 = load_slot1_q;
+  end
 
   // Beats past the region's count hold stale words, so their filled bit is
   // cleared and the slots stay empty.

@@ -428,7 +428,9 @@ module puppi_top #(
   logic [16:0] lower_east_dr2_min;
   logic [16:0] lower_east_dr2_max;
 
-  broadcast u_broadcast (
+  broadcast #(
+    .SLOT1_ODD (CHARGED_PER_TILE % 2 == 0)
+  ) u_broadcast (
     .clk                  (clk),
     .rst                  (reset_centre),
     .test_se              (test_se),
