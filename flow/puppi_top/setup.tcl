@@ -113,12 +113,14 @@ set south_layer       M5
 set bump_pitch_um     50.0
 set bump_origin_um    25.0
 
-# M8 and M9 form a mesh of 2 um straps, the deck's widest, with each net
-# every 10 um. 10 um is 50/5, so each bump lies over a strap of its own
-# net. Run 26 had one 1.6 um strap per bump and net, and its drop reached
-# 13.6% at the buffer block, far from the VDD straps.
+# M8 and M9 form a mesh of 2 um straps, the deck's widest. A 2 um strap
+# needs 1 um to the next (M8.S.8 and M9.S.8), and each bump must lie over a
+# strap of its own net, so a net's straps repeat at 50 / n um with the other
+# net's half-way between: n = 7 gives 7.14 um, 28% of each layer per net,
+# against 20% at the 10 um of run 27 (n = 5), whose drop still reached 4.24%
+# at the buffer block, 25 to 50 um from the nearest VDD bumps.
 set mesh_width_um     2.0
-set mesh_pitch_um     10.0
+set mesh_pitch_um     [expr {$bump_pitch_um / 7}]
 set mesh_offset_um    [expr {fmod($bump_origin_um, $mesh_pitch_um) - $core_margin_um}]
 set pdn_pin_layers    {M9}
 set pdn_rails         {M1 M2}
@@ -133,8 +135,13 @@ set pdn_straps [list \
 # arrays break the stream's via shapes, so both get a cut pitch
 set pdn_connects      {{M1 M2} {M2 M5} {M5 M6} {M6 M7 {0.34 0.08}} {M7 M8} {M8 M9 0.114}}
 
-# Macro grids: cells, halo in um, layers joined and cut pitch. The SRAMs'
-# M4 pins meet the core M5 straps over them. A tile's M6 pins meet the M7
+# Macro grids: cells, halo in um, layers joined and cut pitch, then the
+# grid's own straps and further layer pairs. The SRAMs' M4 pins meet M5
+# straps of the grid's own, 0.312 um wide with each net every 2.16 um, ten
+# times the core's M5 over them; the core's 0.12 um straps every 5.4 um were
+# the only way out of the pins in run 27. M7 straps of the grid's own, each
+# net every 5.4 um, double the core's M7 over the SRAMs, which draw 6 mW
+# each in the drop analysis, and join its M8. A tile's M6 pins meet the M7
 # straps. The tile grid's halo is half the placement halo, so the spine's
 # M5 straps cross the rails of its outer rows, and pdngen trims them back to
 # those rails, away from the tile's M5 pins. With the full halo the straps
@@ -142,7 +149,9 @@ set pdn_connects      {{M1 M2} {M2 M5} {M5 M6} {M6 M7 {0.34 0.08}} {M7 M8} {M8 M
 # spine.
 set pdn_tile_halo_um  [expr {$macro_halo_um / 2}]
 set pdn_macro_grids [list \
-  [list sram [list $buffer_macro $weight_macro] 0.0  {M4 M5}] \
+  [list sram [list $buffer_macro $weight_macro] 0.0  {M4 M5} \
+    {{M5 0.312 0.768 2.160 0.300} {M7 0.544 2.156 5.400 1.000}} \
+    {{M5 M6} {M6 M7 {0.34 0.08}} {M7 M8}}] \
   [list tile $hard_blocks $pdn_tile_halo_um {M6 M7 {0.34 0.08}}] \
 ]
 
