@@ -45,13 +45,33 @@ set core_clock [at_mean_arrival clk]
 set apb_clock  [at_mean_arrival pclk]
 
 # ----------------------------------------------------------------------------
+# Flow margins on the input ports
+# ----------------------------------------------------------------------------
+# The budgets count from the register nearest the mean clock arrival.
+# Sign-off reads one corner a session and takes that corner's register; the
+# flow repairs with the slow and fast corners in one session and takes the
+# register nearest both means. At global route in run 27 the flow read every
+# hold slack at 12 ps or more, and a session with the fast corner alone read
+# -2.6 ps on apb_pwdata[22]. A flow session sets flow_port_margin (setup and
+# hold, in ps), and its repair then holds the input ports to that much more
+# than their budgets. Sign-off reads this file without it.
+set input_setup_margin 0
+set input_hold_margin  0
+if {[info exists ::flow_port_margin]} {
+  lassign $::flow_port_margin input_setup_margin input_hold_margin
+}
+set core_input_max [expr {424 + $input_setup_margin}]
+set apb_input_max  [expr {5000 + $input_setup_margin}]
+set input_min      [expr {-$input_hold_margin}]
+
+# ----------------------------------------------------------------------------
 # Regionizer streams, clk
 # ----------------------------------------------------------------------------
 set regionizer_inputs [get_ports {rgn_chg_data* rgn_chg_valid rgn_chg_first rgn_chg_last
                                   rgn_neu_data* rgn_neu_valid rgn_neu_first rgn_neu_last}]
 set regionizer_outputs [get_ports {rgn_chg_ready rgn_neu_ready}]
-set_input_delay  {*}$core_clock -max 424 $regionizer_inputs
-set_input_delay  {*}$core_clock -min 0   $regionizer_inputs
+set_input_delay  {*}$core_clock -max $core_input_max $regionizer_inputs
+set_input_delay  {*}$core_clock -min $input_min $regionizer_inputs
 set_output_delay {*}$core_clock -max 377 $regionizer_outputs
 set_output_delay {*}$core_clock -min 0   $regionizer_outputs
 
@@ -60,8 +80,8 @@ set_output_delay {*}$core_clock -min 0   $regionizer_outputs
 # ----------------------------------------------------------------------------
 set jet_inputs  [get_ports jet_ready]
 set jet_outputs [get_ports {jet_data* jet_valid jet_first jet_last}]
-set_input_delay  {*}$core_clock -max 424 $jet_inputs
-set_input_delay  {*}$core_clock -min 0   $jet_inputs
+set_input_delay  {*}$core_clock -max $core_input_max $jet_inputs
+set_input_delay  {*}$core_clock -min $input_min $jet_inputs
 set_output_delay {*}$core_clock -max 377 $jet_outputs
 set_output_delay {*}$core_clock -min 0   $jet_outputs
 
@@ -70,8 +90,8 @@ set_output_delay {*}$core_clock -min 0   $jet_outputs
 # ----------------------------------------------------------------------------
 set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
-set_input_delay  {*}$apb_clock -max 5000 $apb_inputs
-set_input_delay  {*}$apb_clock -min 0    $apb_inputs
+set_input_delay  {*}$apb_clock -max $apb_input_max $apb_inputs
+set_input_delay  {*}$apb_clock -min $input_min $apb_inputs
 set_output_delay {*}$apb_clock -max 5000 $apb_outputs
 set_output_delay {*}$apb_clock -min 0    $apb_outputs
 
@@ -86,12 +106,12 @@ for {set chain 0} {$chain < 35} {incr chain} {
   lappend core_scan_inputs  [get_ports "scan_in\[$chain\]"]
   lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay  {*}$core_clock -max 424 $core_scan_inputs
-set_input_delay  {*}$core_clock -min 0   $core_scan_inputs
+set_input_delay  {*}$core_clock -max $core_input_max $core_scan_inputs
+set_input_delay  {*}$core_clock -min $input_min $core_scan_inputs
 set_output_delay {*}$core_clock -max 377 $core_scan_outputs
 set_output_delay {*}$core_clock -min 0   $core_scan_outputs
-set_input_delay  {*}$apb_clock -max 5000 [get_ports {scan_in[35]}]
-set_input_delay  {*}$apb_clock -min 0    [get_ports {scan_in[35]}]
+set_input_delay  {*}$apb_clock -max $apb_input_max [get_ports {scan_in[35]}]
+set_input_delay  {*}$apb_clock -min $input_min [get_ports {scan_in[35]}]
 set_output_delay {*}$apb_clock -max 5000 [get_ports {scan_out[35]}]
 set_output_delay {*}$apb_clock -min 0    [get_ports {scan_out[35]}]
 

@@ -136,8 +136,9 @@ if {[catch {
   source scripts/measure_common.tcl
   # The block's own thread count is for flow stages on a machine of their own
   set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
-  # Read the SDC as sign-off does, with the test pins held
-  unset -nocomplain ::flow_test_free
+  # Read the SDC as sign-off does, with the test pins held and the ports at
+  # their budgets
+  unset -nocomplain ::flow_test_free ::flow_port_margin
 
   set corner $::env(CORNER)
   if {$corner ni {SS FF}} { error "CORNER is $corner, want SS or FF" }

@@ -19,6 +19,11 @@ suppress_message STA 1212
 # The flow leaves the test pins free, so repair also sees the shift paths
 set ::flow_test_free 1
 
+# A block's SDC may read flow margins on its ports, in ps, from here
+if {[info exists port_margin_ps]} {
+  set ::flow_port_margin $port_margin_ps
+}
+
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------

@@ -25,6 +25,24 @@ proc clock_source {net} {
   return ""
 }
 
+# A chain's first flop takes its scan input through a buffer of its own, as
+# every other port has one. The RTL leaves these inputs unread, so the port
+# buffers that placement adds before the chains exist skip them, and in run
+# 27 two of them met their flop directly.
+proc connect_scan_in {port flop} {
+  global vt_list
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster [kit_cell BUFx2 [lindex $vt_list 0]]]
+  set buffer [odb::dbInst_create $block $master [string map {[ _ ] {}} $port]_buffer]
+  set net    [odb::dbNet_create $block [$buffer getName]_net]
+  set box    [$flop getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [port_net $port]
+  [$buffer findITerm Y] connect $net
+  [$flop findITerm SI] connect $net
+}
+
 proc stitch_domain_chains {domains column_um} {
   array set by_clock {}
   foreach inst [scan_flops] {
@@ -103,7 +121,7 @@ proc stitch_flops {flops ports column_um} {
       lappend ordered $keep
     }
 
-    [[lindex $ordered 0] findITerm SI] connect [port_net "scan_in\[$port\]"]
+    connect_scan_in "scan_in\[$port\]" [lindex $ordered 0]
     for {set i 1} {$i < [llength $ordered]} {incr i} {
       [[lindex $ordered $i] findITerm SI] connect [flop_output [lindex $ordered [expr {$i - 1}]]]
     }

@@ -188,8 +188,17 @@ set hold_buffer_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t
 # The routed top's extracted wires gave 68 pins over the 320 ps slew limit,
 # most of them test_se pins of the clock gate copies, and 13 hold misses at
 # FF after a repair with 10 ps to spare at global route (run 25)
-set repair_slew_margin   15
 set route_hold_margin_ps 12
+
+# Run 27 still had 15 pins over the slew limit at SS, up to 356 ps, after
+# a repair with 15% to spare at global route
+set repair_slew_margin   30
+
+# Flow margins on the input ports, setup and hold in ps, which the SDC reads
+# in flow sessions only (see its section on them). Run 27 missed hold by up
+# to 9.9 ps on APB and scan inputs, and setup by 4.8 ps on rgn_neu_first,
+# where a hold buffer sat on the path.
+set port_margin_ps       {10 15}
 
 # ----------------------------------------------------------------------------
 # Routing
