@@ -171,10 +171,15 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 # The builder's leaf buffers of the free registers, which are few and far
 # apart, drove groups up to 110 um wide, with up to 190 ps of slew at a
 # register. Each such group is halved as the gates' groups are, and each
-# half gets a twin of its buffer on the same branch.
+# half gets a twin of its buffer on the same branch. A block may name
+# further tree buffers whose loads are split so, in clock_split_buffers.
 if {[info exists clock_leaf_span_um]} {
+  set split_buffers {clkbuf_leaf_*}
+  if {[info exists clock_split_buffers]} {
+    set split_buffers $clock_split_buffers
+  }
   set twins 0
-  foreach cell [get_cells clkbuf_leaf_*] {
+  foreach cell [get_cells $split_buffers] {
     set inst [sta::sta_to_db_inst $cell]
     set output [[$inst findITerm Y] getNet]
     set groups [bisect_loads [load_points $output] $clock_cluster_size $clock_leaf_span_um]
@@ -195,6 +200,59 @@ if {[info exists clock_leaf_span_um]} {
     }
   }
   puts "cts: $twins leaf buffer twins for groups wider than $clock_leaf_span_um um"
+}
+
+# The builder's upper branch nets fan out to dozens of leaf drivers and
+# twins: in run 28 one net of the top drove 40 of them over 341 um, with
+# 335 ps of slew at their inputs, so the delay cells later put there were
+# twice as slow as their figures. Where a block sets clock_branch_span_um,
+# a net of more than four loads that spans more is halved across its longer
+# side, each half behind a buffer of its own at its centre, until every net
+# of the tree spans at most that much or holds at most four loads.
+proc split_branch {net loads span_um master count_name} {
+  upvar #0 $count_name count
+  global dbu
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set dx [expr {[::tcl::mathfunc::max {*}$xs] - [::tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[::tcl::mathfunc::max {*}$ys] - [::tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] <= 4 || $dx + $dy <= $span_um * $dbu} {
+    return
+  }
+  set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+    set name [$net getName]_branch$count
+    incr count
+    set buffer [odb::dbInst_create [ord::get_db_block] $master clkbuf_$name]
+    set output [odb::dbNet_create [ord::get_db_block] $name]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set x 0
+    set y 0
+    foreach load $part {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $output
+      incr x [lindex $load 1]
+      incr y [lindex $load 2]
+    }
+    $buffer setLocation [expr {$x / [llength $part]}] [expr {$y / [llength $part]}]
+    $buffer setPlacementStatus PLACED
+    split_branch $output [load_points $output] $span_um $master $count_name
+  }
+}
+
+if {[info exists clock_branch_span_um]} {
+  set branch_master [[ord::get_db] findMaster $clock_root_buffer]
+  set branch_buffers 0
+  foreach cell [get_cells clkbuf_*] {
+    set output [[[sta::sta_to_db_inst $cell] findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    split_branch $output [load_points $output] $clock_branch_span_um $branch_master branch_buffers
+  }
+  puts "cts: $branch_buffers branch buffers for nets wider than $clock_branch_span_um um"
 }
 
 # Each tree buffer moves to the middle of what it drives, leaves first, so

@@ -21,6 +21,15 @@ set clock_gate_fanout  16
 # half-perimeter. Wider ones left up to 190 ps of clock slew at TT.
 set clock_leaf_span_um 40
 
+# The APB registers' tree is small, and its branch buffers drive registers
+# themselves: in run 27 one drove the acknowledge synchronizer 60 um north
+# of the rest, with 102 ps of clock slew at TT. Its buffers' loads are split
+# as the leaf buffers' are.
+set clock_split_buffers {clkbuf_leaf_* clkbuf_*_pclk_regs}
+
+# Upper branch nets span at most 80 um, or drive at most four loads
+set clock_branch_span_um 80
+
 # The tree builder takes the gate copies for macros, which it clusters by
 # four over 210 um, so each cluster net spanned much of the spine. They are
 # clustered like registers instead.
