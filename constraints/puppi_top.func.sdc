@@ -47,14 +47,16 @@ set apb_clock  [at_mean_arrival pclk]
 # ----------------------------------------------------------------------------
 # Flow margins on the input ports
 # ----------------------------------------------------------------------------
-# The budgets count from the register nearest the mean clock arrival.
-# Sign-off reads one corner a session and takes that corner's register; the
-# flow repairs with the slow and fast corners in one session and takes the
-# register nearest both means. At global route in run 27 the flow read every
-# hold slack at 12 ps or more, and a session with the fast corner alone read
-# -2.6 ps on apb_pwdata[22]. A flow session sets flow_port_margin (setup and
-# hold, in ps), and its repair then holds the input ports to that much more
-# than their budgets. Sign-off reads this file without it.
+# The budgets count from the register nearest the mean clock arrival. The
+# flow repaired hold with 12 ps to spare at global route in run 27, and
+# sign-off still read -9.9 ps at FF on apb_pwdata[22], -3.0 ps on a scan
+# input into a tile, and -4.8 ps of setup on rgn_neu_first, where a hold
+# buffer sat on the path. Whether routing or the choice of reference
+# register (sign-off takes it per corner, the flow's session for both
+# corners at once) moved them was not isolated. A flow session sets
+# flow_port_margin (setup and hold, in ps), and its repair then holds the
+# input ports to that much more than their budgets. Sign-off reads this
+# file without it.
 set input_setup_margin 0
 set input_hold_margin  0
 if {[info exists ::flow_port_margin]} {
