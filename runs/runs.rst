@@ -48,6 +48,10 @@ Run   Level       Stage        WNS (ps)   TNS (ps)  Hold    Overflow  DRC    Are
 25    puppi_top   sign-off     +34.4      0         -20.7   --        6      5,314      `Routed top and its first sign-off runs`_
 26    puppi_top   sign-off     -7.9       -7.9      -16.6   0         0      5,606      `Run 26: leaf spans, SRAM spacing and repair margins`_
 27    puppi_top   sign-off     -4.8       -4.8      -9.9    0         0      5,509      `Run 27: power mesh and register names`_
+28    puppi_top   global       +1.3       0         +8.7    0         --     5,662      `Runs 28 and 29: SRAM power straps, branch buffers and port margins`_
+                  route (5)
+29    puppi_top   sign-off     -14.1 (6)  -16.2     -7.0    0         0      5,599      `Runs 28 and 29: SRAM power straps, branch buffers and port margins`_
+30    puppi_top   clock tree   -0.3       --        +1.1    --        --     --         `Runs 28 and 29: SRAM power straps, branch buffers and port margins`_
 ====  ==========  ===========  =========  ========  ======  ========  =====  =========  ===========================
 
 (1) Unplaced estimate with ideal wires and RVT cells only.
@@ -55,6 +59,11 @@ Run   Level       Stage        WNS (ps)   TNS (ps)  Hold    Overflow  DRC    Are
 (3) Trial global route of the placed top.
 
 (4) Before repair, in a trial global route of 10 congestion rounds.
+
+(5) Flow view, with the input budgets tightened by the flow's port margins;
+stopped after global route.
+
+(6) Sign-off figures, the worst of all corners; the hold miss is at SS.
 
 Records
 =======
@@ -67,4 +76,5 @@ Records
 .. include:: top_clock.rst
 .. include:: top_route.rst
 .. include:: top_power.rst
+.. include:: top_branch.rst
 .. include:: mutants.rst
