@@ -81,6 +81,12 @@ whose flops took the names ``region_base[3]`` and ``region_q[1]`` in the
 netlist, and ``equiv`` (routed netlist against the synthesis netlist) and
 ``gatesim`` (24 of 24) pass. The cause was not found in this run.
 
+In run 29's report ir, clocks and electrical failed only because their
+pending rows were still listed, and levels because the tile's report
+predated the RTL change. With the rows removed and the tile's sign-off run
+again, ``signoff run signoff/puppi_top.toml --only
+ir,clocks,electrical,levels`` on the same database passes all four.
+
 Own checks on run 29 (``make measure``; ``scripts/four_state.sh netlist``
 and ``scripts/scan_shift.py puppi_top`` run directly on the same files):
 SLVT 7.79% at the top, channels 5.424 um, clock arrival at every one of
