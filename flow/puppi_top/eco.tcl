@@ -1,11 +1,293 @@
 # ============================================================================
-# eco.tcl  Top edits on the routed database
+# eco.tcl  Top timing repair on the routed database
 # ============================================================================
 
-# The top has no edits, so the routed database passes through unchanged.
+# The finish stage sources this file in its session at SS. The edits are
+# chosen in a second session of this file, with SS and FF loaded and the
+# routed parasitics, and the finish session applies them and routes every
+# signal net again.
+
+set eco_setup_target_ps 3
+set eco_hold_target_ps  5
+set eco_corners         {SS FF}
+set eco_delay_cells     {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+proc remove_buffer {name} {
+  # remove_buffers with an empty or unmatched list strips every buffer
+  if {[llength [get_cells -quiet $name]] != 1} {
+    error "eco: no single cell $name to remove"
+  }
+  remove_buffers [get_cells $name]
+}
+
+# ============================================================================
+# Edit plan, in a session of its own
+# ============================================================================
+proc worst_path {side corner args} {
+  lindex [find_timing_paths -path_delay $side -corner $corner {*}$args] 0
+}
+
+proc path_slack {side corner args} {
+  set path [worst_path $side $corner {*}$args]
+  if {$path eq ""} {
+    return 1e6
+  }
+  get_property $path slack
+}
+
+proc worst_hold {args} {
+  global eco_corners
+  set worst 1e6
+  foreach corner $eco_corners {
+    set worst [expr {min($worst, [path_slack min $corner {*}$args])}]
+  }
+  return $worst
+}
+
+# Delay of a cell on a path, from the arrivals at its pins
+proc cell_delay {path cell} {
+  set arrivals {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_full_name [$pin instance]] eq $cell} {
+      lappend arrivals [get_property $point arrival]
+    }
+  }
+  expr {[lindex $arrivals end] - [lindex $arrivals 0]}
+}
+
+# The delay cell that insert_buffer put ahead of a pin
+proc delay_cell_at {pin} {
+  set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+  get_cells [get_full_name [$driver instance]]
+}
+
+proc cell_output {cell} {
+  get_pins -of_objects [get_cells $cell] -filter "direction == output"
+}
+
+if {[info exists ::env(ECO_PLAN)]} {
+  source [file join [file dirname [info script]] .. lib common.tcl]
+  suppress_message STA 1010
+  read_views $eco_corners
+  read_db $build_dir/6_route.odb
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/6_eco_plan.spef
+  foreach corner $eco_corners {
+    read_spef -corner $corner $build_dir/6_eco_plan.spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $sdc_func
+  set_propagated_clock [all_clocks]
+
+  set edits {}
+  set report {}
+
+  # --------------------------------------------------------------------------
+  # Setup: delay cells off input paths that hold repair lengthened
+  # --------------------------------------------------------------------------
+  # Each delay cell on a failing path is made smaller, or taken out, as far
+  # as hold through it allows, the slowest first
+  # Paths are found again after each edit, which frees the earlier ones
+  set setup_ends {}
+  foreach path [find_timing_paths -path_delay max -corner SS -group_path_count 1000 \
+                  -endpoint_path_count 1 -slack_max $eco_setup_target_ps] {
+    lappend setup_ends [get_full_name [get_property $path endpoint]]
+  }
+  foreach endpoint $setup_ends {
+    set path [worst_path max SS -to $endpoint]
+    set before [get_property $path slack]
+    set candidates {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+      set cell [get_full_name [$pin instance]]
+      set master [get_property [get_cells $cell] ref_name]
+      if {$master in $eco_delay_cells} {
+        lappend candidates [list $cell [cell_delay $path $cell]]
+      }
+    }
+    foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+      lassign $candidate cell -
+      if {[path_slack max SS -to $endpoint] >= $eco_setup_target_ps} break
+      set master [get_property [get_cells $cell] ref_name]
+      set smaller [lrange $eco_delay_cells 0 [expr {[lsearch $eco_delay_cells $master] - 1}]]
+
+      # The smallest cell that meets setup, or else the smallest that hold allows
+      set chosen $master
+      foreach size [lreverse $smaller] {
+        replace_cell [get_cells $cell] $size
+        if {[worst_hold -through [cell_output $cell]] < $eco_hold_target_ps} break
+        set chosen $size
+        if {[path_slack max SS -to $endpoint] >= $eco_setup_target_ps} break
+      }
+      replace_cell [get_cells $cell] $chosen
+      if {$chosen ne $master} {
+        lappend edits [list replace_cell $cell $chosen]
+        puts "eco plan: $cell $master to $chosen"
+      }
+
+      # Out altogether, where the hold through it covers its delay
+      if {[path_slack max SS -to $endpoint] < $eco_setup_target_ps} {
+        set removable 1
+        foreach corner $eco_corners {
+          set hold_path [worst_path min $corner -through [cell_output $cell]]
+          if {$hold_path eq ""} continue
+          if {[get_property $hold_path slack] - [cell_delay $hold_path $cell] < $eco_hold_target_ps} {
+            set removable 0
+          }
+        }
+        if {$removable} {
+          remove_buffer $cell
+          lappend edits [list remove_buffer $cell]
+          puts "eco plan: $cell removed"
+        }
+      }
+    }
+    set after [path_slack max SS -to $endpoint]
+    lappend report [format "setup  %-60s %8.1f %8.1f" $endpoint $before $after]
+  }
+
+  # --------------------------------------------------------------------------
+  # Hold: a delay cell ahead of each endpoint that misses at either corner
+  # --------------------------------------------------------------------------
+  set hold_ends {}
+  foreach corner $eco_corners {
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+                    -endpoint_path_count 1 -slack_max $eco_hold_target_ps] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin is_port]} continue
+      set name [get_full_name $pin]
+      if {$name ni $hold_ends} {
+        lappend hold_ends $name
+      }
+    }
+  }
+  # insert_buffer without a name for the new cell crashes
+  set added 0
+  foreach endpoint [lsort $hold_ends] {
+    set before [worst_hold -to $endpoint]
+    insert_buffer -buffer_cell [lindex $eco_delay_cells 0] -load_pins [get_pins $endpoint] \
+      -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+    set buffer [delay_cell_at $endpoint]
+
+    # The next larger cell while hold misses, as long as setup stays met
+    foreach size [lrange $eco_delay_cells 1 end] {
+      if {[worst_hold -to $endpoint] >= $eco_hold_target_ps} break
+      set previous [get_property $buffer ref_name]
+      replace_cell $buffer $size
+      if {[path_slack max SS -to $endpoint] < $eco_setup_target_ps} {
+        replace_cell $buffer $previous
+        break
+      }
+    }
+    set size [get_property $buffer ref_name]
+    lappend edits [list insert_delay $endpoint $size $added]
+    incr added
+    set after [worst_hold -to $endpoint]
+    lappend report [format "hold   %-60s %8.1f %8.1f  %s" $endpoint $before $after $size]
+  }
+
+  set channel [open $build_dir/6_eco_edits.txt w]
+  puts $channel [join $edits \n]
+  close $channel
+  set channel [open $report_dir/6_eco_plan.txt w]
+  puts $channel [format "%-6s %-60s %8s %8s" check endpoint before after]
+  puts $channel [join $report \n]
+  close $channel
+  puts [exec cat $report_dir/6_eco_plan.txt]
+  exit
+}
+
+# ============================================================================
+# Finish session
+# ============================================================================
 
 # The stream's DEF reader looks for LEF files from the DEF's folder, so with
 # a relative path it drew the tile as an empty cell and placed the mirrored
 # lower tiles a tile's height too low. The tile's views are named by their
 # absolute path from here on.
 set block_views [file normalize $block_views]
+
+exec env BLOCK=$block ECO_PLAN=1 [info nameofexecutable] -exit -no_splash flow/$block/eco.tcl \
+  >@ stdout 2>@ stderr
+set channel [open $build_dir/6_eco_edits.txt]
+set edits [split [string trim [read $channel]] \n]
+close $channel
+puts "eco: [llength $edits] edits"
+
+if {[llength $edits]} {
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
+  set_global_routing_layer_adjustment M2 0.45
+  global_route -start_incremental
+
+  # ----------------------------------------------------------------------------
+  # Edits
+  # ----------------------------------------------------------------------------
+  set moved {}
+  foreach edit $edits {
+    puts "eco: $edit"
+    switch [lindex $edit 0] {
+      replace_cell {
+        replace_cell [get_cells [lindex $edit 1]] [lindex $edit 2]
+        lappend moved [lindex $edit 1]
+      }
+      remove_buffer {
+        remove_buffer [lindex $edit 1]
+      }
+      insert_delay {
+        lassign $edit - endpoint cell index
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $endpoint] \
+          -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+        lappend moved [get_full_name [delay_cell_at $endpoint]]
+      }
+      default {
+        error "eco: unknown edit $edit"
+      }
+    }
+  }
+
+  # Only new and resized cells move
+  set block_db [ord::get_db_block]
+  set locked {}
+  foreach inst [$block_db getInsts] {
+    if {[$inst getName] in $moved || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  # A site on each side of the new cells keeps the neighbours' pins open
+  set_placement_padding -left 1 -right 1 -instances [get_cells $moved]
+  detailed_placement {*}$placement_reach
+  set_placement_padding -left 0 -right 0 -instances [get_cells $moved]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  # The detailed router, run on the routed nets around the edits, stopped on
+  # pins of untouched nets that the old wires left without an access point
+  # (DRT-1231), and once past them kept 377 markers through 60 rounds. Every
+  # signal net is routed again on the global route's guides instead.
+  set rerouted 0
+  foreach net [$block_db getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+  puts "eco: $rerouted nets to route again"
+  global_route -end_incremental
+
+  # ----------------------------------------------------------------------------
+  # Routing
+  # ----------------------------------------------------------------------------
+  detailed_route -output_drc $report_dir/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  set violations [detailed_route_num_drvs]
+  if {$violations > 0} {
+    write_db $build_dir/6_eco_violations.odb
+    if {![info exists route_keep_markers] || !$route_keep_markers} {
+      error "eco: $violations violations left, see $report_dir/6_eco_drc.rpt"
+    }
+  }
+  puts "eco: $violations violations left after the edits"
+}
