@@ -52,6 +52,8 @@ Run   Level       Stage        WNS (ps)   TNS (ps)  Hold    Overflow  DRC    Are
                   route (5)
 29    puppi_top   sign-off     -14.1 (6)  -16.2     -7.0    0         0      5,599      `Runs 28 and 29: SRAM power straps, branch buffers and port margins`_
 30    puppi_top   clock tree   -0.3       --        +1.1    --        --     --         `Runs 28 and 29: SRAM power straps, branch buffers and port margins`_
+31    puppi_top   ECO route    --         --        --      --        377    --         `Runs 31 and 32: timing repair on the routed top`_
+32    puppi_top   sign-off     +13.0 (6)  0         +4.9    0         0      5,601      `Runs 31 and 32: timing repair on the routed top`_
 ====  ==========  ===========  =========  ========  ======  ========  =====  =========  ===========================
 
 (1) Unplaced estimate with ideal wires and RVT cells only.
@@ -63,7 +65,7 @@ Run   Level       Stage        WNS (ps)   TNS (ps)  Hold    Overflow  DRC    Are
 (5) Flow view, with the input budgets tightened by the flow's port margins;
 stopped after global route.
 
-(6) Sign-off figures, the worst of all corners; the hold miss is at SS.
+(6) Sign-off figures, the worst of all corners; run 29's hold miss is at SS.
 
 Records
 =======
@@ -77,4 +79,5 @@ Records
 .. include:: top_route.rst
 .. include:: top_power.rst
 .. include:: top_branch.rst
+.. include:: top_eco.rst
 .. include:: mutants.rst

@@ -11,36 +11,39 @@ macros.
 
 ![Routed top: buffer block at the west end, four tiles above and four below the spine, weight maps at the east edge](runs/puppi_top_route.png)
 
-The design is **not signed off**. The tile passes the full sign-off run.
-The top is routed to GDS with no routing marker, and its full sign-off run
-(run 29) passes 23 checks, DRC, LVS, static drop, slew and the clock tree
-among them, and leaves setup and hold misses of up to 14.1 ps and the RTL
-comparison open, each listed in `signoff/pending`. The table gives each
-target of the specification against the latest measured figure and the
-run that made it. RTL is frozen at `dddd159`; the one change since, with its reason, is listed in the specification's "RTL freeze".
+The design is **not signed off**. Both levels pass their full sign-off
+runs: the tile in run 10, and the top in run 32, which repaired run 29's
+last setup and hold misses by a scripted ECO on the routed database
+(`flow/puppi_top/eco.tcl`). The project's own scripts pass on the same
+databases. Two things remain: these results come from builds made stage by
+stage, not from one clean `make signoff` run, and the top's own cell count
+is over its ceiling (listed in `signoff/pending`). The table gives each
+target of the specification against the latest measured figure and the run
+that made it. RTL is frozen at `dddd159`; the one change since, with its
+reason, is listed in the specification's "RTL freeze".
 
 | Target (specification) | Required | Measured | Run |
 |---|---|---|---|
 | Sign-off, tile (`signoff run`) | SIGNOFF PASS | **PASS**, 26 checks | run 10 |
-| Sign-off, top (`signoff run`) | SIGNOFF PASS | **OPEN**: 23 checks pass; slack and rtl open (ir, clocks, electrical pass; their pending rows removed, and the tile's report renewed for `levels`) | run 29 |
-| Core clock at SS | 943 ps | tile +24.4 ps; top **-14.1 ps** on two regionizer input paths (sign-off) | runs 10, 29 |
-| Hold at FF | >= 0 | tile +7.8 ps; top **-1.0 ps** at FF on 3 endpoints, **-7.0 ps** at SS on 4 (sign-off) | runs 10, 29 |
+| Sign-off, top (`signoff run`) | SIGNOFF PASS | **PASS**, 29 checks | run 32 |
+| Core clock at SS | 943 ps | tile +24.4 ps; top +13.0 ps (sign-off) | runs 10, 32 |
+| Hold at FF | >= 0 | tile +7.8 ps; top +4.9 ps at FF, +6.3 ps at SS (sign-off) | runs 10, 32 |
 | Throughput, full-rate workload | 24 cycles per region | 24.00 | run 8, sign-off run 27 |
 | Latency, buffer read to output | <= 34 cycles | 28 | run 8, sign-off run 27 |
 | Tile cells (C = 6) | about 26,000 | 21,309 routed | run 9 |
-| Top's own cells | about 16,000, ceiling 32,000 | **33,702 routed, over the ceiling** (27,221 synthesized; sign-off counts 25,578 logic cells, buffers and ties aside) | run 29 |
+| Top's own cells | about 16,000, ceiling 32,000 | **33,727 routed, over the ceiling** (27,221 synthesized; sign-off counts 25,578 logic cells, buffers and ties aside) | run 32 |
 | Tile utilization | 54% | 54.41% (`make measure`) | run 9 |
 | Tile outline | 2:1, frozen | 104.976 x 54.000 um | run 9 |
-| Channels between tiles | <= 10 um | 5.424 um (`make measure`) | run 29 |
+| Channels between tiles | <= 10 um | 5.424 um (`make measure`) | run 32 |
 | Tile routing layers | M1 to M6 | M1 to M6, 0 DRC markers beyond stock rules | run 10 |
 | Top routing layers | M1 to M7, M8 and M9 power | M2 to M7 signals, no marker (sign-off routing) | run 27 |
-| SLVT share | <= 35% per level | tile 17.77%, top 7.79% (`make measure`) | runs 9, 29 |
+| SLVT share | <= 35% per level | tile 17.77%, top 7.79% (`make measure`) | runs 9, 32 |
 | Top global-route overflow | 0 | 0 | run 29 |
-| Static IR drop | 1% tile, 2% top | tile 0.28%; top VDD 1.77%, VSS 1.30% | runs 10, 29 |
-| Clock skew, insertion | -- | tile 37.8 ps, 150.1 ps (sign-off); top 94.1 ps skew, 465.9 ps mean arrival (sign-off), sinks 318 to 546 ps at SS, tiles' pins included (`make measure`) | runs 10, 29 |
+| Static IR drop | 1% tile, 2% top | tile 0.28%; top VDD 1.77%, VSS 1.30% | runs 10, 32 |
+| Clock skew, insertion | -- | tile 37.8 ps, 150.1 ps (sign-off); top 95.5 ps skew, 465.9 ps mean arrival (sign-off), sinks 318 to 547 ps at SS, tiles' pins included (`make measure`) | runs 10, 32 |
 | Four-state simulation | no control output unknown | PASS, RTL (run 10) and netlist (run 29) | runs 10, 29 |
-| Scan shift | every chain | tile 4 chains, PASS; top 36 chains (32 tile chains of 680 and 681 flops, 3 of 2,550 and one of 84), PASS | runs 10, 29 |
-| Flat timing across the hierarchy | met at SS and FF | **setup -18.6 ps SS**, +230.3 ps FF; hold **-7.0 ps SS**, **-1.0 ps FF** (`make measure`) | run 29 |
+| Scan shift | every chain | tile 4 chains, PASS; top 36 chains (32 tile chains of 680 and 681 flops, 3 of 2,550 and one of 84), PASS | runs 10, 32 |
+| Flat timing across the hierarchy | met at SS and FF | setup +7.4 ps SS, +236.8 ps FF; hold +6.3 ps SS, +4.9 ps FF (`make measure`) | run 32 |
 
 Runs are described in `runs/runs.rst`; figures are from the flow's own
 reports at the commit that adds this table. The open items are listed in
