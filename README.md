@@ -24,7 +24,7 @@ reason, is listed in the specification's "RTL freeze".
 
 | Target (specification) | Required | Measured | Run |
 |---|---|---|---|
-| Sign-off, tile (`signoff run`) | SIGNOFF PASS | **PASS**, 26 checks | run 10 |
+| Sign-off, tile (`signoff run`) | SIGNOFF PASS | **PASS**, 27 checks (run 10's database, run again after the RTL change) | run 10 |
 | Sign-off, top (`signoff run`) | SIGNOFF PASS | **PASS**, 29 checks | run 32 |
 | Core clock at SS | 943 ps | tile +24.4 ps; top +13.0 ps (sign-off) | runs 10, 32 |
 | Hold at FF | >= 0 | tile +7.8 ps; top +4.9 ps at FF, +6.3 ps at SS (sign-off) | runs 10, 32 |
