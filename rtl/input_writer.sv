@@ -282,7 +282,6 @@ module input_writer #(
     logic             complete;
     logic             consumed;
     logic [4:0]       close_count;
-    logic [7:0]       region_base;
 
     logic             incoming_first;
     logic             incoming_mark;
@@ -316,11 +315,10 @@ module input_writer #(
     assign take = valid_q & parked_q & owed_q & (half_ready | half_freeing);
 
     assign close_count = beats_q + 5'(body_write);
-    assign region_base = 8'(region_q) * 8'd24;
 
     assign write[s]      = start | body_write;
     assign write_bank[s] = start ? next_q : current_q;
-    assign write_addr[s] = start ? 8'd0 : region_base + 8'(beats_q);
+    assign write_addr[s] = start ? 8'd0 : 8'(region_q) * 8'd24 + 8'(beats_q);
 
     // Port register state
     always_comb begin

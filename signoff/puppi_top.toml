@@ -141,18 +141,6 @@ from   = ["u_apb_config.response_rdata[*]_reg", "u_apb_config.response_error_reg
 reason = "held from the acknowledge until the request falls; apb_prdata and apb_pslverr take them on the synchronized acknowledge"
 
 # ----------------------------------------------------------------------------
-# Renamed registers
-# ----------------------------------------------------------------------------
-# Bit 3 of region_base (the region counter times 24) equals bit 0 of the
-# counter, so synthesis keeps one flop and names it region_base[3]. On run
-# 29's routed netlist the comparison found no partner for the neutral
-# stream's counter, and 151 registers behind it were left unproved.
-
-[[retimed]]
-registers = ["u_input_writer.g_stream[0].region_q", "u_input_writer.g_stream[1].region_q"]
-reason    = "synthesis merges region_q[0] with its alias region_base[3] and names the flop after the alias"
-
-# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
