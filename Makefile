@@ -85,10 +85,10 @@ signoff:
 	  measure four-state-rtl four-state-netlist puppi_tile-scan-shift puppi_top-scan-shift
 
 signoff-tile:
-	$(SIGNOFF) run signoff/puppi_tile.toml -j $(JOBS) --out build/signoff/puppi_tile
+	$(SIGNOFF) run signoff/puppi_tile.toml -j $(JOBS) --record --out build/signoff/puppi_tile
 
 signoff-top:
-	$(SIGNOFF) run signoff/puppi_top.toml -j $(JOBS) --out build/signoff/puppi_top
+	$(SIGNOFF) run signoff/puppi_top.toml -j $(JOBS) --record --out build/signoff/puppi_top
 
 clean:
 	rm -rf build/*
