@@ -7,10 +7,9 @@ Kiwano-PUPPI design review
 Findings
 ========
 
-The engine's plan was reviewed twice by engineers who had only the
-requirements and the plan, and who worked concrete cases through it. Every
-finding that held is listed below with its fix and the test or run that
-covers it. The result column gives the state at the commit that last
+The engine's plan was reviewed twice against the requirements alone, by
+working concrete cases through it. Every finding that held is listed below
+with its fix and the test or run that covers it. The result column gives the state at the commit that last
 changed this table.
 
 First review
@@ -107,3 +106,31 @@ T1     Full-rate events of more than 138 beats      serious   The full flag rise
                                                               of region 5 when credits held and in flight
                                                               cover the remaining reads
 =====  ===========================================  ========  ==============================================  =====================================  ==========
+
+Found in the closure runs
+-------------------------
+
+The cases below were found by sign-off and the testbench after the top was
+routed.
+
+=====  ===========================================  ========  ==============================================  =====================================  ==========
+No.    Failing case                                 Severity  Fix                                             Covered by                             Result
+=====  ===========================================  ========  ==============================================  =====================================  ==========
+C1     Sign-off's RTL comparison of run 29's        minor     The input writer forms the write address from   top sign-off, rtl check, without any   open (3)
+       routed top left 151 registers and 5                    the counter directly, so the flop keeps its     entry for renamed registers
+       outputs unproved. Bit 3 of the named                   RTL name (specification, "RTL freeze")
+       product ``region_base`` copied
+       ``region_q[0]``, so synthesis kept one flop
+       and named it after the product
+C2     The top synthesized to 27,221 own cells      minor     The plan is corrected to the synthesized and    tile and top sign-off, size check      pass (4)
+       and routed to 33,727 against an estimate               routed sizes, with the cells by unit and the
+       of 16,000, and the tile to 21,296 against              growth by kind (specification, "Sizing
+       26,000                                                 parameter")
+=====  ===========================================  ========  ==============================================  =====================================  ==========
+
+(3) Before the change, run 29's routed netlist passed the rtl check only with
+both streams' counters listed as moved registers, which leaves what they feed
+to random cycles. The run that gives the result is recorded in the runs.
+
+(4) Sign-off's size check counts 25,578 logic cells at the top in run 32,
+against 48,000, and 19,959 in the tile in run 10, against 78,000.

@@ -347,7 +347,7 @@ Stage                                           Cycles   Valid at
 Macro read (address in cycle t)                 1        t + 1
 Bank multiplexer and read register              1        t + 2
 Spine centre register                           1        t + 3
-Half-row register, two tiles each             1        t + 4
+Half-row register, two tiles each               1        t + 4
 Tile, ports to partial sums                     11       t + 15
 Return register at the spine centre             1        t + 16
 Eight-way reduction                             2        t + 18
@@ -563,11 +563,83 @@ Changes since the freeze:
   sign-off's RTL comparison of run 27: synthesis removed the seven registers
   that held the constant bit, so the tiles' ``chg_slot1[0]`` inputs had no
   register partner and differed from the RTL in the first cycles.
+- The input writer forms the buffer write address from the region counter
+  directly, without the named product ``region_base``. Bit 3 of that product
+  is a copy of ``region_q[0]``, so synthesis kept one flop and named it
+  ``region_base[3]_reg``. The reason is sign-off's RTL comparison of run 29:
+  on the routed netlist it found no partner for the neutral stream's counter
+  and left 151 registers and 5 outputs unproved. Run 29's synthesis and
+  routed netlists hold the same flop names, so no flow step renamed the flop.
 
 Sizing parameter
 ================
 
 C (``CHARGED_PER_TILE``) sets the size of the tile: 2C pair units and C
 store slots. It is planned at 6 and may be set from 4 to 6 after the first
-synthesis, so that a region holds 8C charged candidates. The choice and the
-cell counts that it rests on are recorded in the run records.
+synthesis, so that a region holds 8C charged candidates. C is 6, the largest
+accepted value, because the tile synthesized below its estimate at C = 6
+(the run records give the trial synthesis).
+
+The requirement's counts of about 26,000 cells per tile and 16,000 of the
+top's own cells are estimates. At C = 6 the design is off them in both
+directions, so the plan is corrected to the sizes below, which stand as the
+planned size of each level. The specification's cell ceiling of each level
+is twice the estimate (52,000 and 32,000), and sign-off's size check holds
+the synthesized logic cells, buffers and ties aside, to 1.5 times it.
+
+==============  ==========  ===========  ===========  ======================
+Level           Estimate    Synthesized  Routed       Run
+==============  ==========  ===========  ===========  ======================
+``puppi_tile``  26,000      21,296       21,309       10
+``puppi_top``   16,000      27,221       33,727       32 (synthesis of 29)
+==============  ==========  ===========  ===========  ======================
+
+The top's synthesized cells are split by unit in the table below. Registers
+and clock gates are counted with the unit in their name, and every other
+cell with the unit of the nearest register, macro or port that it feeds.
+The completion buffer holds its 32 beats of 128 bits in flops, and the
+median and RMS tables of the 16 classes are also flops, so together they
+are most of the difference from the estimate.
+
+=======================  =======
+Unit                     Cells
+=======================  =======
+Completion buffer        11,427
+Standardizer             4,425
+Central reduction        3,096
+Input writer             2,287
+Broadcast                1,774
+Configuration            1,537
+Event buffer             750
+Weight-map lookup        736
+Median and RMS tables    493
+Charged feeder           329
+Neutral feeder           328
+Resets and port gate     39
+Total                    27,221
+=======================  =======
+
+Between synthesis and routing the top gains the cells below. Placement
+removes the 1,639 buffers of synthesis before its own repair.
+Scan insertion swaps every flop for a scan flop in place, so it adds only
+the buffers of the test ports. The tile routes to 13 cells more than it
+synthesizes: 1,335 synthesized cells removed, 212 port buffers, 184 clock
+tree cells, 513 hold cells, 419 repair buffers, 4 scan port buffers and 16
+more ties.
+
+=============================================  =======
+Kind                                           Cells
+=============================================  =======
+Synthesized                                    27,221
+Removed by placement                           -1,639
+Ties, one per constant pin                     +150
+Scan port buffers                              +8
+Port buffers                                   +491
+Clock tree buffers, gate clones, delay cells   +2,039
+Hold cells                                     +2,676
+Repair buffers                                 +2,781
+Routed                                         33,727
+=============================================  =======
+
+Both tables are written by ``scripts/size_by_unit.py`` from the synthesis
+and routed netlists.
