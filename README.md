@@ -53,7 +53,7 @@ reports at the commit that adds this table. The open items are listed in
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface (ports and registers), design review |
+| `doc/` | specification, interface (ports and registers), integration notes, design review |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact Python reference model and case generator |
