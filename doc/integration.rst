@@ -162,8 +162,8 @@ VDD    (50, 50)              50 x 50       9 x 3 = 27    405
 Bumps placed elsewhere over the engine need the drop analysis run again
 with their positions. The pattern repeats every 50 um and the two rails are
 offset by half of that, so a mirrored engine can be placed where the
-mirrored pattern meets the chip's bump grid, and the figures then still
-hold.
+mirrored pattern meets the chip's bump grid. The drop of a mirrored engine
+was not analysed.
 
 Layers over the engine
 ----------------------
