@@ -37,7 +37,7 @@ cases-check:
 # Supply feed points of the top's bumps, from the die of the top's floorplan
 # The top's M9 straps of one net repeat at 50 / 7 um (flow/puppi_top/setup.tcl)
 bump-sources:
-	$(PYTHON) scripts/bump_sources.py --width 490.212 --height 172.5 --strap-pitch 7.142857 \
+	$(PYTHON) scripts/bump_sources.py --width 490.212 --height 172.53 --strap-pitch 7.142857 \
 	  --out signoff/puppi_top.bumps.toml
 
 # ----------------------------------------------------------------------------

@@ -469,7 +469,7 @@ Level              Die (um)                Notes
 =================  ======================  ===================================
 ``puppi_tile``     104.976 x 54.000        core 102.816 x 51.840 (192 rows),
                                            1.08 um margin, 54.4% utilization
-``puppi_top``      490.212 x 172.500       channels 5.424 um between tiles,
+``puppi_top``      490.212 x 172.530       channels 5.424 um between tiles,
                                            spine 56.97 um between the rows
 =================  ======================  ===================================
 

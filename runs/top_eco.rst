@@ -53,8 +53,6 @@ up as well, the third attempt left 653 markers after its first round and
 its own marker file name, so no database was written, and where the
 markers lay was not examined.
 
-Run 32 takes up the wires of every signal net after the edits and routes
-them again on the global route's guides, as a full detailed route.
 Run 32 takes up the wires of every signal net after the edits (34,814
 nets) and routes them again on the global route's guides, as a full
 detailed route. It took 38.8 minutes at 8 threads (18,386 markers after the
