@@ -66,10 +66,10 @@
       "+test=stalls +case=framing +seed=8 +verilator+error+limit+1000",
       "+test=framing +case=framing +verilator+error+limit+1000",
       "+test=apb +case=random +verilator+error+limit+1000",
-      "+test=core_reset +case=defaults +seed=5 +verilator+error+limit+1000",
+      "+test=core_reset +case=defaults +seed=5 +sweep +verilator+error+limit+1000",
       "+test=core_reset +case=workload +seed=2 +verilator+error+limit+1000",
       "+test=apb_reset +case=random +seed=7 +verilator+error+limit+1000",
-      "+test=both_resets +case=defaults +seed=11 +verilator+error+limit+1000",
+      "+test=both_resets +case=defaults +seed=11 +sweep +verilator+error+limit+1000",
       "+test=drain +case=workload +verilator+error+limit+1000"
     ]
   },
