@@ -126,6 +126,12 @@ C2     The top synthesized to 27,221 own cells      minor     The plan is correc
        and routed to 33,727 against an estimate               routed sizes, with the cells by unit and the
        of 16,000, and the tile to 21,296 against              growth by kind (specification, "Sizing
        26,000                                                 parameter")
+C3     ``rst_n`` fell in one seed-chosen cycle of   minor     Both resets are swept through every ``clk``     bench runs ``core_reset`` and          pass
+       a configuration transfer, and both resets              cycle of a ``CTRL`` read and of a weight-map    ``both_resets`` with ``+sweep``
+       at two random points. The new sweep of                 write, 152 points each. ``apb_prdata`` takes
+       both resets found ``apb_prdata`` loaded                the response only in an access phase
+       with the response for one ``pclk`` cycle               (specification, "RTL freeze")
+       outside an access, at 22 of 152 points
 =====  ===========================================  ========  ==============================================  =====================================  ==========
 
 (3) Before the change, run 29's routed netlist passed the rtl check only with

@@ -570,6 +570,12 @@ Changes since the freeze:
   on the routed netlist it found no partner for the neutral stream's counter
   and left 151 registers and 5 outputs unproved. Run 29's synthesis and
   routed netlists hold the same flop names, so no flow step renamed the flop.
+- The APB side loads ``apb_prdata`` from the core's response only in an
+  access phase. The reason is the testbench's sweep of both resets through a
+  configuration read: with ``rst_n`` and ``presetn`` falling together in
+  ``pclk`` cycles 3 and 4 of a ``CTRL`` read, 22 of 152 sweep points saw the
+  response on ``apb_prdata`` for one ``pclk`` cycle with ``apb_psel`` and
+  ``apb_pready`` low, which the interface's "Transfers" forbids.
 
 Sizing parameter
 ================

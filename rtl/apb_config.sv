@@ -186,8 +186,10 @@ module apb_config (
       if (core_in_reset) begin
         request <= 1'b0;
       end else if (acknowledge_seen) begin
-        request    <= 1'b0;
-        apb_prdata <= response_rdata;
+        request <= 1'b0;
+        if (access) begin
+          apb_prdata <= response_rdata;
+        end
       end
     end else begin
       request     <= request_start;
