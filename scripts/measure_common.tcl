@@ -38,3 +38,104 @@ proc unannotated_loaded_drivers {} {
   }
   return $loaded
 }
+
+# ----------------------------------------------------------------------------
+# Flat design
+# ----------------------------------------------------------------------------
+# Fill, decap and taps have no Liberty view and stay black boxes
+set physical_cells {FILLER* DECAP* TAPCELL*}
+
+# A level and its hardened blocks, linked flat from their netlists with
+# each level's parasitics, for one corner. The blocks are read as
+# netlists, never as their Liberty models. netlists and parasitics map
+# each level to its file. Returns the block instances as {path block}.
+proc read_flat_design {corner sdc netlists parasitics} {
+  global design_name vt_list kit_macros hard_blocks physical_cells
+  set blocks [expr {[info exists hard_blocks] ? $hard_blocks : {}}]
+  # Black boxes are checked after the link, so their warnings are held
+  suppress_msg 198 1212
+
+  foreach level [concat $blocks [list $design_name]] {
+    foreach file [list [dict get $netlists $level] [dict get $parasitics $level]] {
+      if {![file exists $file]} { error "no file $file" }
+    }
+  }
+  if {![file exists $sdc]} { error "no file $sdc" }
+
+  # The SDC's derates apply to every cell of the flat design, the tiles'
+  # own included, so the run needs them there
+  set channel [open $sdc]
+  set text [read $channel]
+  close $channel
+  foreach {edge value} {early 0.95 late 1.05} {
+    foreach kind {cell_delay net_delay} {
+      if {![regexp "set_timing_derate\\s+-$edge\\s+$value\\s+-$kind" $text]} {
+        error "$sdc sets no -$edge $value derate on -$kind"
+      }
+    }
+  }
+
+  # Cells, macros and netlists
+  foreach file [liberty_files $corner $vt_list] { read_liberty $file }
+  if {[info exists kit_macros]} {
+    foreach name $kit_macros { read_liberty [macro_liberty $name] }
+  }
+  foreach level [concat $blocks [list $design_name]] { read_verilog [dict get $netlists $level] }
+  link_design $design_name
+
+  set black_boxes {}
+  foreach cell [get_cells -hierarchical * -filter "is_hierarchical == 0"] {
+    if {[get_property $cell liberty_cell] ne "NULL"} continue
+    set master [get_property $cell ref_name]
+    set physical 0
+    foreach pattern $physical_cells {
+      if {[string match $pattern $master]} { set physical 1 }
+    }
+    if {!$physical} { lappend black_boxes "[get_full_name $cell] ($master)" }
+  }
+  if {[llength $black_boxes]} {
+    error "[llength $black_boxes] cells without a timing view, first: [lindex $black_boxes 0]"
+  }
+
+  set instances {}
+  foreach block $blocks {
+    set found [get_cells -quiet -filter "ref_name == $block" *]
+    if {![llength $found]} { error "no instance of $block in $design_name" }
+    foreach inst $found { lappend instances [list [get_full_name $inst] $block] }
+  }
+
+  # Parasitics and constraints. The port budgets take their reference
+  # register once the wires are known, and the SDC's loads need the
+  # parasitics read again. Every level is read again, because a net that
+  # crosses a block's pins is stitched from both levels' SPEF and the top's
+  # alone would leave it partly annotated.
+  read_sdc $sdc
+  read_flat_parasitics $parasitics $instances
+  set_propagated_clock [all_clocks]
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  read_flat_parasitics $parasitics $instances
+
+  set unannotated [unannotated_loaded_drivers]
+  if {[llength $unannotated]} {
+    error "[llength $unannotated] loaded drivers without parasitics, first: [lindex $unannotated 0]"
+  }
+  set unclocked {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![llength [get_property $pin clocks]]} { lappend unclocked [get_full_name $pin] }
+  }
+  if {[llength $unclocked]} {
+    error "[llength $unclocked] register clock pins without a clock, first: [lindex $unclocked 0]"
+  }
+  return $instances
+}
+
+proc read_flat_parasitics {parasitics instances} {
+  global design_name
+  read_spef [dict get $parasitics $design_name]
+  foreach entry $instances {
+    lassign $entry path block
+    read_spef -path $path [dict get $parasitics $block]
+  }
+}
