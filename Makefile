@@ -17,6 +17,7 @@ include flow/flow.mk
 include flow/views.mk
 include flow/measure.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Model and cases

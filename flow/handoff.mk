@@ -1,0 +1,108 @@
+# ============================================================================
+# handoff.mk  Views, netlists, parasitics and timing for chip integration
+# ============================================================================
+
+# Include after flow.mk and measure.mk. The rules start no flow stage: they
+# read the signed-off databases where they are, and a missing database,
+# netlist or SPEF fails its step. Each step is one tool session, and make
+# handoff runs them one after another, so the thread limit holds.
+HANDOFF_DIR     := build/handoff
+HANDOFF_LOGS    := $(HANDOFF_DIR)/logs
+HANDOFF_THREADS ?= 4
+HANDOFF_LEVELS  := puppi_tile puppi_top
+HANDOFF_MODES   := func shift
+HANDOFF_CORNERS := SS FF
+
+# ----------------------------------------------------------------------------
+# Runner
+# ----------------------------------------------------------------------------
+# $(1) step, $(2) command. Log and wall time go to HANDOFF_LOGS, and the
+# verdict lines are shown, or the end of the log when the step fails
+# without one. A check that exits 0 without a PASS line has failed.
+define handoff_run
+@mkdir -p $(HANDOFF_LOGS)
+@echo "$(1): log in $(HANDOFF_LOGS)/$(1).log"
+@$(TIME_STAGE) -o $(HANDOFF_LOGS)/$(1).time $(2) > $(HANDOFF_LOGS)/$(1).log 2>&1; status=$$?; \
+  grep -E '^(FIGURE|NOTE|PASS|FAIL|ERROR) ' $(HANDOFF_LOGS)/$(1).log \
+    || { [ $$status -eq 0 ] || tail -n 20 $(HANDOFF_LOGS)/$(1).log; }; \
+  if [ $$status -eq 0 ] && grep -qE '^(FIGURE|FAIL|ERROR) ' $(HANDOFF_LOGS)/$(1).log \
+      && ! grep -q '^PASS ' $(HANDOFF_LOGS)/$(1).log; then \
+    echo "ERROR $(1): no verdict in the log"; status=2; fi; \
+  tail -n 1 $(HANDOFF_LOGS)/$(1).time; \
+  exit $$status
+endef
+
+handoff_openroad = $(OPENROAD) -exit -no_splash -threads $(HANDOFF_THREADS)
+handoff_sta      = $(STA) -no_splash -threads $(HANDOFF_THREADS) -exit
+handoff_env      = env HANDOFF_DIR=$(HANDOFF_DIR) THREADS=$(HANDOFF_THREADS)
+
+# ----------------------------------------------------------------------------
+# Netlists, constraints and the tile's views
+# ----------------------------------------------------------------------------
+# $(1) level
+define handoff_level
+.PHONY: handoff-copy-$(1)
+handoff-copy-$(1):
+	$$(call handoff_run,copy_$(1),sh -ec '\
+	  mkdir -p $(HANDOFF_DIR)/$(1); \
+	  cp build/$(1)/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v; \
+	  for sdc in $$(shell tclsh $(FLOW_LIB)/setting.tcl $(1) sdc_func sdc_shift); do \
+	    cp $$$$sdc $(HANDOFF_DIR)/$(1)/; done; \
+	  ls -l $(HANDOFF_DIR)/$(1)')
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+# The top reads the tile by these views, so they are handed over as they are
+.PHONY: handoff-copy-views
+handoff-copy-views:
+	$(call handoff_run,copy_views,sh -ec '\
+	  mkdir -p $(HANDOFF_DIR)/puppi_tile; \
+	  for view in puppi_tile.lef puppi_tile_slow.lib puppi_tile_typical.lib puppi_tile_fast.lib; do \
+	    cp build/puppi_tile/$$view $(HANDOFF_DIR)/puppi_tile/; done; \
+	  ls -l $(HANDOFF_DIR)/puppi_tile')
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+.PHONY: handoff-gds
+handoff-gds:
+	$(call handoff_run,gds,$(KLAYOUT) -zz -r scripts/handoff_gds.py \
+	  -rd top_gds=build/puppi_top/6_final.gds -rd block_gds=build/puppi_tile/6_final.gds \
+	  -rd top_cell=puppi_top -rd block_cell=puppi_tile \
+	  -rd allow_empty='$(shell tclsh $(FLOW_LIB)/setting.tcl puppi_top gds_allow_empty)' \
+	  -rd out_file=$(HANDOFF_DIR)/puppi_top/puppi_top.gds \
+	  -rd cells_file=$(HANDOFF_DIR)/check/gds_cells.txt)
+
+# ----------------------------------------------------------------------------
+# Abstract, parasitics and timing models
+# ----------------------------------------------------------------------------
+.PHONY: handoff-lef
+handoff-lef:
+	$(call handoff_run,puppi_top_lef,\
+	  $(handoff_env) BLOCK=puppi_top VIEW=lef $(handoff_openroad) $(FLOW_LIB)/handoff.tcl)
+
+# $(1) level, $(2) corner: its SPEF, and the top's model
+define handoff_corner
+.PHONY: handoff-$(1)-$(2)
+handoff-$(1)-$(2):
+	$$(call handoff_run,$(1)_$(2),\
+	  $(handoff_env) BLOCK=$(1) VIEW=$(2) $(handoff_openroad) $(FLOW_LIB)/handoff.tcl)
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,SS TT FF,\
+  $(eval $(call handoff_corner,$(level),$(corner)))))
+
+# ----------------------------------------------------------------------------
+# Every step
+# ----------------------------------------------------------------------------
+# From an empty folder, so that no file of an earlier run stands in for one
+# that a failed step did not write. A failed step does not stop the next.
+HANDOFF_STEPS := \
+  $(foreach level,$(HANDOFF_LEVELS),handoff-copy-$(level)) handoff-copy-views handoff-gds handoff-lef \
+  $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,SS TT FF,handoff-$(level)-$(corner)))
+
+.PHONY: handoff
+handoff:
+	rm -rf $(HANDOFF_DIR)
+	scripts/run_tests.sh $(HANDOFF_STEPS)
