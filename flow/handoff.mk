@@ -94,13 +94,31 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,SS TT FF,\
   $(eval $(call handoff_corner,$(level),$(corner)))))
 
 # ----------------------------------------------------------------------------
+# Timing reports
+# ----------------------------------------------------------------------------
+# Each level from its database with the tile by its views, then both flat
+# from the hand-off's netlists and SPEF
+define handoff_timing
+.PHONY: handoff-timing-$(1)-$(2)-$(3)
+handoff-timing-$(1)-$(2)-$(3):
+	$$(call handoff_run,timing_$(1)_$(2)_$(3),\
+	  $(handoff_env) LEVEL=$(1) MODE=$(2) CORNER=$(3) \
+	  $(if $(filter flat,$(1)),$(handoff_sta),$(handoff_openroad)) scripts/handoff_timing.tcl)
+endef
+
+$(foreach level,$(HANDOFF_LEVELS) flat,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_timing,$(level),$(mode),$(corner))))))
+
+# ----------------------------------------------------------------------------
 # Every step
 # ----------------------------------------------------------------------------
 # From an empty folder, so that no file of an earlier run stands in for one
 # that a failed step did not write. A failed step does not stop the next.
 HANDOFF_STEPS := \
   $(foreach level,$(HANDOFF_LEVELS),handoff-copy-$(level)) handoff-copy-views handoff-gds handoff-lef \
-  $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,SS TT FF,handoff-$(level)-$(corner)))
+  $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,SS TT FF,handoff-$(level)-$(corner))) \
+  $(foreach level,$(HANDOFF_LEVELS) flat,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+    handoff-timing-$(level)-$(mode)-$(corner))))
 
 .PHONY: handoff
 handoff:

@@ -139,3 +139,40 @@ proc read_flat_parasitics {parasitics instances} {
     read_spef -path $path [dict get $parasitics $block]
   }
 }
+
+# ----------------------------------------------------------------------------
+# Port slacks
+# ----------------------------------------------------------------------------
+# Worst setup and hold slack in ps at every signal port other than a clock
+# source, as {port direction setup hold}, with "none" where no path is
+# constrained. The port's net has the port's name.
+proc port_slacks {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set rows {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set direction [get_property $port direction]
+    if {$name in $clock_ports || $direction ni {input output}} continue
+    set row [list $name $direction]
+    # An input that drives nothing is its own endpoint, whose slack counts
+    # against a required time of 0
+    set unread [expr {$direction eq "input"
+      && ![llength [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == input"]]}]
+    # A port held by case analysis reads a slack of 0
+    set held [expr {[sta::pin_case_logic_value [sta::get_port_pin $port]] in {0 1}}]
+    foreach side {max min} {
+      set slack [get_property $port slack_$side]
+      if {$unread || $held || ![string is double -strict $slack] || abs($slack) > 1e6} {
+        set slack none
+      }
+      lappend row $slack
+    }
+    lappend rows $row
+  }
+  return [lsort -dictionary -index 0 $rows]
+}
