@@ -110,6 +110,22 @@ $(foreach level,$(HANDOFF_LEVELS) flat,$(foreach mode,$(HANDOFF_MODES),$(foreach
   $(eval $(call handoff_timing,$(level),$(mode),$(corner))))))
 
 # ----------------------------------------------------------------------------
+# Check of the top's abstracts
+# ----------------------------------------------------------------------------
+.PHONY: handoff-check-lef
+handoff-check-lef:
+	$(call handoff_run,check_lef,$(handoff_env) $(handoff_openroad) scripts/check_abstract_lef.tcl)
+
+# Explicit rules, since make tries no pattern rule for a phony target
+define handoff_check_model
+.PHONY: handoff-check-model-$(1)
+handoff-check-model-$(1):
+	$$(call handoff_run,check_model_$(1),$(handoff_env) CORNER=$(1) $(handoff_sta) scripts/check_abstract_model.tcl)
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_check_model,$(corner))))
+
+# ----------------------------------------------------------------------------
 # Every step
 # ----------------------------------------------------------------------------
 # From an empty folder, so that no file of an earlier run stands in for one
@@ -118,7 +134,8 @@ HANDOFF_STEPS := \
   $(foreach level,$(HANDOFF_LEVELS),handoff-copy-$(level)) handoff-copy-views handoff-gds handoff-lef \
   $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,SS TT FF,handoff-$(level)-$(corner))) \
   $(foreach level,$(HANDOFF_LEVELS) flat,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-    handoff-timing-$(level)-$(mode)-$(corner))))
+    handoff-timing-$(level)-$(mode)-$(corner)))) \
+  handoff-check-lef $(foreach corner,$(HANDOFF_CORNERS),handoff-check-model-$(corner))
 
 .PHONY: handoff
 handoff:
