@@ -126,6 +126,16 @@ endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_check_model,$(corner))))
 
 # ----------------------------------------------------------------------------
+# Excerpt and note
+# ----------------------------------------------------------------------------
+.PHONY: handoff-excerpt handoff-readme
+handoff-excerpt:
+	$(call handoff_run,excerpt,tclsh scripts/handoff_excerpt.tcl $(HANDOFF_DIR))
+
+handoff-readme:
+	$(call handoff_run,readme,tclsh scripts/handoff_readme.tcl $(HANDOFF_DIR))
+
+# ----------------------------------------------------------------------------
 # Every step
 # ----------------------------------------------------------------------------
 # From an empty folder, so that no file of an earlier run stands in for one
@@ -135,7 +145,8 @@ HANDOFF_STEPS := \
   $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,SS TT FF,handoff-$(level)-$(corner))) \
   $(foreach level,$(HANDOFF_LEVELS) flat,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
     handoff-timing-$(level)-$(mode)-$(corner)))) \
-  handoff-check-lef $(foreach corner,$(HANDOFF_CORNERS),handoff-check-model-$(corner))
+  handoff-check-lef $(foreach corner,$(HANDOFF_CORNERS),handoff-check-model-$(corner)) \
+  handoff-excerpt handoff-readme
 
 .PHONY: handoff
 handoff:

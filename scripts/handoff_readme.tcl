@@ -1,0 +1,127 @@
+# ============================================================================
+# handoff_readme.tcl  Note on the hand-off folder's contents
+# ============================================================================
+
+# Run from the project root: tclsh scripts/handoff_readme.tcl build/handoff
+# Writes HANDOFF/README.txt from the files and logs of the same run.
+
+lassign $argv handoff
+
+proc read_lines {file} {
+  if {![file exists $file]} { error "no file $file" }
+  set channel [open $file]
+  set lines [split [string trimright [read $channel] \n] \n]
+  close $channel
+  return $lines
+}
+
+# Figures of this run
+set empty_cells [read_lines $handoff/check/gds_cells.txt]
+set references {}
+foreach corner {SS FF} {
+  foreach line [read_lines $handoff/timing/puppi_top_func_${corner}_ports.txt] {
+    if {[regexp {^reference (\S+) (\S+) early (\S+) late (\S+)$} $line -> clock pin early late]} {
+      lappend references [format "  %-6s %-6s %8.1f %8.1f  %s" $corner $clock $early $late $pin]
+    }
+  }
+}
+if {![llength $references]} { error "no reference register in the top's port tables" }
+set verdicts {}
+foreach step {check_lef check_model_SS check_model_FF} {
+  foreach line [read_lines $handoff/logs/$step.log] {
+    if {[regexp {^(PASS|FAIL|ERROR) } $line]} { lappend verdicts "  $line" }
+  }
+}
+
+# Files with their sizes
+set files {}
+foreach folder {puppi_top puppi_tile timing check} {
+  foreach file [lsort [glob -nocomplain -directory $handoff/$folder *]] {
+    lappend files [format "  %-44s %12d" [string range $file [string length $handoff/] end] [file size $file]]
+  }
+}
+
+set text [subst {Kiwano-PUPPI hand-off
+=====================
+
+1. Design
+
+puppi_top is one Kiwano-PUPPI engine: eight instances of the hardened tile
+puppi_tile and ten SRAM macros of the ASAP7 kit. Its core clock clk has a
+period of 943 ps at SS (0.63 V, 100 C), and the APB clock pclk one of
+10 ns. Modes are func and shift. Every file of this folder was written by
+make handoff from the signed-off databases in build/puppi_top and
+build/puppi_tile. Nothing here is committed to the repository.
+
+2. Files
+
+The table lists the delivered files with their size in bytes. Liberty and
+SPEF carry the corner in their name (slow SS, typical TT, fast FF).
+
+[join $files \n]
+
+The folder logs holds each step's log and wall time, and work the model's
+constraints.
+
+3. Layout
+
+puppi_top/puppi_top.gds is the top's streamed GDS with the tile's GDS
+merged, as the finish stage wrote it. The merged tile matches the tile's
+own GDS in instance count and in the extent of every layer. The SRAM cells
+stay the kit's abstract cells and hold no layout: [join $empty_cells {, }].
+The chip's stream must replace them with the memory layouts.
+
+puppi_top/puppi_top.lef is an abstract of the routed top. Signal pins lie
+at the die edge: the regionizer streams on M6 at the west edge, the jet
+stage stream on M6 at the east edge, and APB, scan, clocks, resets and test
+controls on M5 at the south edge. M1 to M7 are obstructed over the whole
+core. VDD and VSS have pins on every M8 and M9 strap and no other shape
+above M7.
+
+4. Timing views
+
+Each Liberty model was written by write_timing_model in an OpenROAD session
+of its own corner, from the functional SDC without its driving cell and
+with the test pins free, so that it also holds the scan arcs of mode shift.
+The tile's LEF and Liberty are those that the top was built and signed off
+with.
+
+The SDCs source /opt/signoff/sdc.tcl, whose at_mean_arrival counts every
+port budget from the register nearest the mean clock arrival. A model has
+no registers, so a budget must be moved by that register's clock arrival
+after the clk pin, late for setup and early for hold. The table gives it in
+ps as sign-off reads the top (tile by its views, mode func). The flat runs
+count the tiles' registers into the mean and pick another register, whose
+arrival differs by a few ps.
+
+  corner clock     early     late  reference register
+[join $references \n]
+
+The model's arcs are nominal, because write_timing_model sets the SDC's
+derates aside. The chip's derates apply to its clock-to-output arcs but not
+to its setup and hold values, and its clock-to-output arcs are the latest
+path of each output and serve hold too. check/model_SS.txt and
+check/model_FF.txt compare the model's port slacks with the flat run's.
+
+[join $verdicts \n]
+
+5. Parasitics
+
+The kit has one set of extraction rules, so the SPEF of the three corners
+hold the same values. Each was extracted from 6_final.odb in its corner's
+session.
+
+6. Timing reports
+
+timing/LEVEL_MODE_CORNER.txt gives the worst setup and hold paths of each
+path group (ports in, ports out, register to register, into and out of the
+tiles, crossings between clk and pclk), one path for each clock. The levels
+are timed from their databases with the tile by its Liberty views, and the
+flat runs from the netlists and SPEF of this folder. Mode func holds the
+test pins by case analysis as sign-off does. excerpt.txt summarizes them.
+}]
+
+set channel [open $handoff/README.txt w]
+puts -nonewline $channel $text
+close $channel
+puts "handoff_readme: wrote $handoff/README.txt"

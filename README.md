@@ -85,6 +85,7 @@ does not contain. The four-state and scan-shift checks need Icarus Verilog
 | `make measure` | tile utilization, channels, SLVT share, clock arrival by sink group and flat timing across the hierarchy at SS and FF |
 | `make four-state-rtl`, `make four-state-netlist` | the four-state Icarus run: no control output unknown after reset |
 | `make puppi_tile-scan-shift`, `make puppi_top-scan-shift` | a pattern shifted through every scan chain in mode `shift` |
+| `make handoff` | the chip team's files in `build/handoff` from the signed-off databases: the top's GDS with the tile merged, LEF and Liberty (SS, TT, FF), both netlists, SPEF per corner and SDC per mode, the tile's views, timing reports by path group per level and flat, and the check of the top's abstracts |
 
 The own checks print `FIGURE` lines and end in PASS or FAIL; a check whose
 input is missing fails. Sign-off itself is the installed `signoff`
