@@ -241,7 +241,7 @@ if {[catch {
       }
       set difference [expr {$model_value - $flat_value}]
       dict incr compared $side
-      if {abs($difference) > $tolerance_ps} { lappend outside "$port $side [format %+.1f $difference]" }
+      if {abs($difference) > $tolerance_ps} { lappend outside [list $port $side $difference] }
       set worst_difference [expr {max($worst_difference, abs($difference))}]
       lappend cells [format %.1f $flat_value] [format %.1f $model_value] [format %+.1f $difference]
 
@@ -306,7 +306,13 @@ if {[llength $missing]} {
   exit 1
 }
 if {[llength $outside]} {
-  puts "FAIL $text: [llength $outside] over $tolerance_ps ps, first: [join [lrange $outside 0 4] {; }]"
+  set largest {}
+  foreach entry [lrange [lsort -real -decreasing -index 3 [lmap entry $outside {
+      concat $entry [expr {abs([lindex $entry 2])}]}]] 0 4] {
+    lassign $entry port side difference
+    lappend largest [format "%s %s %+.1f" $port $side $difference]
+  }
+  puts "FAIL $text: [llength $outside] over $tolerance_ps ps, largest: [join $largest {; }]"
   exit 1
 }
 puts "PASS $text"
