@@ -114,8 +114,9 @@ session.
 6. Timing reports
 
 timing/LEVEL_MODE_CORNER.txt gives the worst setup and hold paths of each
-path group (ports in, ports out, register to register, into and out of the
-tiles, crossings between clk and pclk), one path for each clock. The levels
+path group (all paths, ports in, ports out, register to register, into and
+out of the tiles and of the SRAMs, crossings between clk and pclk), one
+path for each clock. The levels
 are timed from their databases with the tile by its Liberty views, and the
 flat runs from the netlists and SPEF of this folder. Mode func holds the
 test pins by case analysis as sign-off does. excerpt.txt summarizes them.

@@ -14,17 +14,20 @@
 # Path groups
 # ----------------------------------------------------------------------------
 # Each group is a label and the options that select its paths. The blocks'
-# pins are hierarchical in the flat design and model pins at the level.
-proc path_groups {blocks} {
+# pins are hierarchical in the flat design and model pins at the level. The
+# SRAMs' views have no register, so their paths get groups of their own.
+proc path_groups {blocks memories} {
   set groups [list \
+    "all paths"            {} \
     "ports in"             [list -from [all_inputs -no_clocks]] \
     "ports out"            [list -to [all_outputs]] \
     "register to register" [list -from [all_registers -clock_pins] -to [all_registers -data_pins]]]
-  if {[llength $blocks]} {
-    set cells [get_cells $blocks]
-    lappend groups "into the tiles" \
+  foreach {label cells} [list tiles $blocks SRAMs $memories] {
+    if {![llength $cells]} continue
+    set cells [get_cells $cells]
+    lappend groups "into the $label" \
       [list -through [get_pins -of_objects $cells -filter "direction == input"]]
-    lappend groups "out of the tiles" \
+    lappend groups "out of the $label" \
       [list -through [get_pins -of_objects $cells -filter "direction == output"]]
   }
   set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
@@ -159,6 +162,16 @@ if {[catch {
       append source ", [join $hard_blocks {, }] by its Liberty views"
     }
   }
+
+  # Kit SRAMs, where the level has them
+  set memories {}
+  if {[info exists kit_macros]} {
+    foreach name $kit_macros {
+      foreach cell [get_cells -quiet -filter "ref_name == $name" *] {
+        lappend memories [get_full_name $cell]
+      }
+    }
+  }
 } message]} {
   puts "ERROR handoff_timing could not run: $message"
   exit 2
@@ -179,7 +192,7 @@ if {[catch {
   set rows {}
   set slacks {}
   set failed 0
-  foreach {label options} [path_groups $blocks] {
+  foreach {label options} [path_groups $blocks $memories] {
     set setup [report_group $report $label $options max]
     set hold  [report_group $report $label $options min]
     lappend rows [format "%-28s %10s %10s" $label $setup $hold]
