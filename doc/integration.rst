@@ -482,24 +482,38 @@ too.
 Hand-off views
 ==============
 
-The views below are handed over with this document and the README. They
-are those of the runs named above.
+``make handoff`` writes the views below into ``build/handoff`` from the
+signed-off databases, together with a note of the folder's contents. Each
+Liberty view and each SPEF is written in a session of its own corner.
 
 =============================  ==================================================
-View                           Files
+View                           Files in ``build/handoff``
 =============================  ==================================================
-Routed top                     ``build/puppi_top/6_final.odb``, ``6_final.def``
-Layout                         ``build/puppi_top/6_final.gds``
-Netlist                        ``build/puppi_top/6_final.v``
-Parasitics                     ``build/puppi_top/6_final.spef``
-Constraints                    ``constraints/puppi_top.func.sdc``,
-                               ``constraints/puppi_top.shift.sdc``
-Tile abstract                  ``build/puppi_tile/puppi_tile.lef``
-Tile timing                    ``build/puppi_tile/puppi_tile_slow.lib``,
-                               ``_fast.lib``, ``_typical.lib``
-Timing reports                 ``build/signoff/puppi_top/report.json`` and its
-                               ``timing`` folder
+Layout                         ``puppi_top/puppi_top.gds``, the tile's GDS
+                               merged, the SRAMs as the kit's empty abstract
+                               cells that the chip's stream must replace
+Abstract                       ``puppi_top/puppi_top.lef``: outline, pins with
+                               their layers, obstructions on M1 to M7, the M8
+                               and M9 straps as supply pins
+Timing model                   ``puppi_top/puppi_top_{slow,typical,fast}.lib``
+Netlists                       ``puppi_top/puppi_top.v``, ``puppi_tile/puppi_tile.v``
+Parasitics                     ``puppi_top_{slow,typical,fast}.spef``,
+                               ``puppi_tile_{slow,typical,fast}.spef``
+Constraints                    the SDC of each level in modes ``func`` and
+                               ``shift``
+Tile views                     ``puppi_tile/puppi_tile.lef`` and its Liberty at
+                               SS, TT and FF, as the top reads them
+Timing reports                 ``timing/``: worst setup and hold paths per path
+                               group at SS and FF in both modes, for each level
+                               and flat across the hierarchy
 =============================  ==================================================
+
+The kit has one set of extraction rules, so the three SPEF files of a level
+hold the same values. The abstract's pins are checked against the routed
+database by ``make handoff`` and match. The timing model is checked in a
+one-instance wrapper with the port budgets against the flat run, and it
+misses the check's 5 ps (see "Known limits"), so chip-level timing should
+use the netlist and parasitics of both levels rather than the model.
 
 Known limits
 ============
@@ -527,9 +541,11 @@ SRAM models typical-only                Timing of SRAM paths, power and IR drop 
                                         instead of 5%.
 SRAMs without layout                    The GDS holds empty cells for the ten SRAMs, and
                                         DRC and LVS took them as their LEF pins.
-No top LEF or Liberty view              Abstract and timing views are built for the
-                                        tile only. The chip works from the routed
-                                        database, netlist and parasitics of the top.
+Top timing model optimistic             In the check of run 32's databases the model is
+                                        up to 38 ps optimistic at the stream ports and
+                                        70 ps at the scan ports against the flat run.
+                                        The model leaves out the 5% derates, and one
+                                        arc per output serves setup and hold.
 DRC on part of the die                  The deck ran on 180 of the top's 900 windows
                                         and on 36 of the tile's 66. Markers of rules
                                         that stock blocks also break are not judged.
