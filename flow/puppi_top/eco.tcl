@@ -8,7 +8,8 @@
 # signal net again.
 
 set eco_setup_target_ps 3
-set eco_hold_target_ps  5
+set eco_slew_target_ps  288
+set eco_hold_target_ps  10
 set eco_corners         {SS FF}
 set eco_delay_cells     {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
@@ -64,6 +65,45 @@ proc delay_cell_at {pin} {
 
 proc cell_output {cell} {
   get_pins -of_objects [get_cells $cell] -filter "direction == output"
+}
+
+# Larger cells of a cell's family and flavour, smallest first
+proc larger_cells {master} {
+  global dont_use_place
+  if {![regexp {^(.+)x(p?[0-9]+f?)_(ASAP7_75t_[A-Z]+)$} $master -> family - flavour]} {
+    return {}
+  }
+  set own [get_property [lindex [get_lib_cells */$master] 0] area]
+  set sizes {}
+  foreach cell [get_lib_cells */${family}x*_$flavour] {
+    set name [get_name $cell]
+    if {![regexp "^${family}x(p?\[0-9\]+f?)_$flavour\$" $name]} continue
+    set usable 1
+    foreach pattern $dont_use_place {
+      if {[string match $pattern $name]} {
+        set usable 0
+      }
+    }
+    set area [get_property $cell area]
+    if {$usable && $area > $own} {
+      lappend sizes [list $name $area]
+    }
+  }
+  set names {}
+  foreach size [lsort -real -index 1 [lsort -unique -index 0 $sizes]] {
+    lappend names [lindex $size 0]
+  }
+  return $names
+}
+
+# The slowest edge on any cell pin of a net
+proc net_slew {net} {
+  set worst 0
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[sta::object_type $pin] ne "Pin"} continue
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
 }
 
 if {[info exists ::env(ECO_PLAN)]} {
@@ -149,8 +189,66 @@ if {[info exists ::env(ECO_PLAN)]} {
   }
 
   # --------------------------------------------------------------------------
+  # Slew: larger drivers on nets whose routed wires slow the edges
+  # --------------------------------------------------------------------------
+  # Sign-off holds every pin to the kit's 320 ps at SS. The drivers are sized
+  # against 90% of it, because the final route moves slews by a few percent.
+  set_max_transition $eco_slew_target_ps [current_design]
+  report_check_types -max_slew -violators -corner SS > $report_dir/6_eco_slew.txt
+  set channel [open $report_dir/6_eco_slew.txt]
+  set slew_lines [split [read $channel] \n]
+  close $channel
+  set slow_drivers {}
+  foreach line $slew_lines {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      # A port's net carries the port's name
+      set net [get_nets $name]
+    } else {
+      set net [get_nets -of_objects $pin]
+    }
+    set driver {}
+    foreach object [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      if {[sta::object_type $object] eq "Pin"} {
+        lappend driver $object
+      }
+    }
+    if {[llength $driver] != 1} continue
+    set cell [get_full_name [$driver instance]]
+    if {[llength [larger_cells [get_property [get_cells $cell] ref_name]]] == 0} {
+      lappend report [format "slew   %-60s %8.1f %8s  no larger cell" $name [net_slew $net] --]
+      continue
+    }
+    if {$cell ni $slow_drivers} {
+      lappend slow_drivers $cell
+    }
+  }
+  foreach cell $slow_drivers {
+    set output [cell_output $cell]
+    set net [get_nets -of_objects $output]
+    set before [net_slew $net]
+    set hold_floor [expr {min($eco_hold_target_ps, [worst_hold -through $output])}]
+    set master [get_property [get_cells $cell] ref_name]
+    set chosen $master
+    foreach size [larger_cells $master] {
+      replace_cell [get_cells $cell] $size
+      if {[worst_hold -through $output] < $hold_floor} break
+      set chosen $size
+      if {[net_slew $net] <= $eco_slew_target_ps} break
+    }
+    replace_cell [get_cells $cell] $chosen
+    if {$chosen ne $master} {
+      lappend edits [list replace_cell $cell $chosen]
+    }
+    lappend report [format "slew   %-60s %8.1f %8.1f  %s" [get_full_name $output] $before [net_slew $net] $chosen]
+  }
+
+  # --------------------------------------------------------------------------
   # Hold: a delay cell ahead of each endpoint that misses at either corner
   # --------------------------------------------------------------------------
+  # The target is twice the margin that run 33 showed too small: the full
+  # route after the edits took 5.5 ps off a path that the plan saw at 5.3 ps
   set hold_ends {}
   foreach corner $eco_corners {
     foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
