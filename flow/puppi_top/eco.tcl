@@ -191,13 +191,17 @@ if {[info exists ::env(ECO_PLAN)]} {
   # --------------------------------------------------------------------------
   # Slew: larger drivers on nets whose routed wires slow the edges
   # --------------------------------------------------------------------------
-  # Sign-off holds every pin to the kit's 320 ps at SS. The drivers are sized
-  # against 90% of it, because the final route moves slews by a few percent.
+  # Sign-off holds every pin to the kit's 320 ps at each corner. The drivers
+  # are sized against 90% of it, because the final route moves slews by a
+  # few percent.
   set_max_transition $eco_slew_target_ps [current_design]
-  report_check_types -max_slew -violators -corner SS > $report_dir/6_eco_slew.txt
-  set channel [open $report_dir/6_eco_slew.txt]
-  set slew_lines [split [read $channel] \n]
-  close $channel
+  set slew_lines {}
+  foreach corner $eco_corners {
+    report_check_types -max_slew -violators -corner $corner > $report_dir/6_eco_slew_$corner.txt
+    set channel [open $report_dir/6_eco_slew_$corner.txt]
+    lappend slew_lines {*}[split [read $channel] \n]
+    close $channel
+  }
   set slow_drivers {}
   foreach line $slew_lines {
     if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
