@@ -54,6 +54,8 @@ Run   Level       Stage        WNS (ps)   TNS (ps)  Hold    Overflow  DRC    Are
 30    puppi_top   clock tree   -0.3       --        +1.1    --        --     --         `Runs 28 and 29: SRAM power straps, branch buffers and port margins`_
 31    puppi_top   ECO route    --         --        --      --        377    --         `Runs 31 and 32: timing repair on the routed top`_
 32    puppi_top   sign-off     +13.0 (6)  0         +4.9    0         0      5,601      `Runs 31 and 32: timing repair on the routed top`_
+33    puppi_tile  sign-off     +24.4      0         +7.8    --        0      2,900      `Runs 33 and 34: clean builds`_
+33    puppi_top   sign-off     +16.5 (6)  0         -0.2    0         0      5,564      `Runs 33 and 34: clean builds`_
 ====  ==========  ===========  =========  ========  ======  ========  =====  =========  ===========================
 
 (1) Unplaced estimate with ideal wires and RVT cells only.
@@ -80,4 +82,5 @@ Records
 .. include:: top_power.rst
 .. include:: top_branch.rst
 .. include:: top_eco.rst
+.. include:: clean_build.rst
 .. include:: mutants.rst
