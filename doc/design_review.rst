@@ -116,7 +116,7 @@ routed.
 =====  ===========================================  ========  ==============================================  =====================================  ==========
 No.    Failing case                                 Severity  Fix                                             Covered by                             Result
 =====  ===========================================  ========  ==============================================  =====================================  ==========
-C1     Sign-off's RTL comparison of run 29's        minor     The input writer forms the write address from   top sign-off, rtl check, without any   open (3)
+C1     Sign-off's RTL comparison of run 29's        minor     The input writer forms the write address from   top sign-off, rtl check, without any   pass (3)
        routed top left 151 registers and 5                    the counter directly, so the flop keeps its     entry for renamed registers
        outputs unproved. Bit 3 of the named                   RTL name (specification, "RTL freeze")
        product ``region_base`` copied
@@ -136,7 +136,8 @@ C3     ``rst_n`` fell in one seed-chosen cycle of   minor     Both resets are sw
 
 (3) Before the change, run 29's routed netlist passed the rtl check only with
 both streams' counters listed as moved registers, which leaves what they feed
-to random cycles. The run that gives the result is recorded in the runs.
+to random cycles. With the change and no such entry, the rtl check passed on
+the routed netlists of runs 33 and 34.
 
 (4) Sign-off's size check counts 25,578 logic cells at the top in run 32,
 against 48,000, and 19,959 in the tile in run 10, against 78,000.

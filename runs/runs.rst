@@ -56,6 +56,8 @@ Run   Level       Stage        WNS (ps)   TNS (ps)  Hold    Overflow  DRC    Are
 32    puppi_top   sign-off     +13.0 (6)  0         +4.9    0         0      5,601      `Runs 31 and 32: timing repair on the routed top`_
 33    puppi_tile  sign-off     +24.4      0         +7.8    --        0      2,900      `Runs 33 and 34: clean builds`_
 33    puppi_top   sign-off     +16.5 (6)  0         -0.2    0         0      5,564      `Runs 33 and 34: clean builds`_
+34    puppi_tile  sign-off     +24.4      0         +7.8    --        0      2,900      `Runs 33 and 34: clean builds`_
+34    puppi_top   sign-off     +15.7 (6)  0         +8.5    0         0      5,541      `Runs 33 and 34: clean builds`_
 ====  ==========  ===========  =========  ========  ======  ========  =====  =========  ===========================
 
 (1) Unplaced estimate with ideal wires and RVT cells only.
@@ -83,4 +85,5 @@ Records
 .. include:: top_branch.rst
 .. include:: top_eco.rst
 .. include:: clean_build.rst
+.. include:: handoff.rst
 .. include:: mutants.rst
