@@ -525,10 +525,11 @@ or a figure that rests on a model.
 ======================================  ===================================================
 Limit                                   Consequence for integration
 ======================================  ===================================================
-Not signed off on one clean build       Both levels pass sign-off, but on databases built
-                                        stage by stage, and run 32 is an ECO on run 29's
-                                        routed database. The figures here will be
-                                        replaced by those of a clean ``make signoff``.
+Figures from run 32                     The figures of this document come from run 32
+                                        of the top, an ECO on run 29's routed database,
+                                        and run 10 of the tile. The clean build of run
+                                        34 signs off both levels with its own routing,
+                                        and its figures are in the README and the runs.
 Top's own cells over the plan           Run 32 holds 33,727 placed cells of the top's
                                         own, against about 16,000 planned and a ceiling
                                         of 32,000. Sign-off's size check counts 25,578

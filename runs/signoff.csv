@@ -21,16 +21,16 @@ puppi_top,bench_latency_cycles,28
 puppi_top,bench_region_cycles,24
 puppi_top,bench_traffic_end_ns,58981.9
 puppi_top,bench_traffic_start_ns,56629.5
-puppi_top,cell_area_um2,5600.51
+puppi_top,cell_area_um2,5540.92
 puppi_top,core_area_um2,81731.9
 puppi_top,die_area_um2,84576.3
-puppi_top,excepted_endpoints,434
+puppi_top,excepted_endpoints,424
 puppi_top,exceptions,16
-puppi_top,hold_slack_ns,0.00493
+puppi_top,hold_slack_ns,0.008463
 puppi_top,max_delays_ns,0.943
 puppi_top,period_ns,0.943
-puppi_top,power_mw,170.229
-puppi_top,setup_slack_ns,0.013024
-puppi_top,synth_cells,27221
-puppi_top,timed_endpoints,36400
-puppi_top,wire_length_um,517847
+puppi_top,power_mw,170.238
+puppi_top,setup_slack_ns,0.015657
+puppi_top,synth_cells,27275
+puppi_top,timed_endpoints,36398
+puppi_top,wire_length_um,519131

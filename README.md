@@ -9,45 +9,64 @@ and is hardened in ASAP7 at 943 ps (1.06 GHz, SS 0.63 V 100 C) as eight
 identical tiles (`puppi_tile`) and a top level (`puppi_top`) with ten SRAM
 macros.
 
-![Routed top: buffer block at the west end, four tiles above and four below the spine, weight maps at the east edge](runs/puppi_top_route.png)
+![Routed top of run 34: buffer block at the west end, four tiles above and four below the spine, weight maps at the east edge](runs/puppi_top_route.png)
 
-The design is **not signed off**. Both levels pass their full sign-off
-runs: the tile in run 10, and the top in run 32, which repaired run 29's
-last setup and hold misses by a scripted ECO on the routed database
-(`flow/puppi_top/eco.tcl`). The project's own scripts pass on the same
-databases. Two things remain: these results come from builds made stage by
-stage, not from one clean `make signoff` run, and the top's own cell count
-is over its ceiling (listed in `signoff/pending`). The table gives each
-target of the specification against the latest measured figure and the run
-that made it. RTL is frozen at `dddd159`; the one change since, with its
-reason, is listed in the specification's "RTL freeze".
+The design is **signed off on one clean build**. Run 34 is `make signoff`
+from a fresh clone with an empty `build/` folder: it rebuilt the tile from
+synthesis to its views and the top from synthesis through the scripted ECO
+(`flow/puppi_top/eco.tcl`) to GDS, and gave SIGNOFF PASS for `puppi_tile`
+and for `puppi_top`. Every own check of `make signoff` passed on the same
+build. The build's inputs are those of commit `de7a695`; later commits
+change only documents and records. Release 1.0 has not been made.
 
-| Target (specification) | Required | Measured | Run |
-|---|---|---|---|
-| Sign-off, tile (`signoff run`) | SIGNOFF PASS | **PASS**, 27 checks (run 10's database, run again after the RTL change) | run 10 |
-| Sign-off, top (`signoff run`) | SIGNOFF PASS | **PASS**, 29 checks | run 32 |
-| Core clock at SS | 943 ps | tile +24.4 ps; top +13.0 ps (sign-off) | runs 10, 32 |
-| Hold at FF | >= 0 | tile +7.8 ps; top +4.9 ps at FF, +6.3 ps at SS (sign-off) | runs 10, 32 |
-| Throughput, full-rate workload | 24 cycles per region | 24.00 | run 8, sign-off run 27 |
-| Latency, buffer read to output | <= 34 cycles | 28 | run 8, sign-off run 27 |
-| Tile cells (C = 6) | about 26,000 | 21,309 routed | run 9 |
-| Top's own cells | about 16,000, ceiling 32,000 | **33,727 routed, over the ceiling** (27,221 synthesized; sign-off counts 25,578 logic cells, buffers and ties aside) | run 32 |
-| Tile utilization | 54% | 54.41% (`make measure`) | run 9 |
-| Tile outline | 2:1, frozen | 104.976 x 54.000 um | run 9 |
-| Channels between tiles | <= 10 um | 5.424 um (`make measure`) | run 32 |
-| Tile routing layers | M1 to M6 | M1 to M6, 0 DRC markers beyond stock rules | run 10 |
-| Top routing layers | M1 to M7, M8 and M9 power | M2 to M7 signals, no marker (sign-off routing) | run 27 |
-| SLVT share | <= 35% per level | tile 17.77%, top 7.79% (`make measure`) | runs 9, 32 |
-| Top global-route overflow | 0 | 0 | run 29 |
-| Static IR drop | 1% tile, 2% top | tile 0.28%; top VDD 1.77%, VSS 1.30% | runs 10, 32 |
-| Clock skew, insertion | -- | tile 37.8 ps, 150.1 ps (sign-off); top 95.5 ps skew, 465.9 ps mean arrival (sign-off), sinks 318 to 547 ps at SS, tiles' pins included (`make measure`) | runs 10, 32 |
-| Four-state simulation | no control output unknown | PASS, RTL (run 10) and netlist (run 29) | runs 10, 29 |
-| Scan shift | every chain | tile 4 chains, PASS; top 36 chains (32 tile chains of 680 and 681 flops, 3 of 2,550 and one of 84), PASS | runs 10, 32 |
-| Flat timing across the hierarchy | met at SS and FF | setup +7.4 ps SS, +236.8 ps FF; hold +6.3 ps SS, +4.9 ps FF (`make measure`) | run 32 |
+One item is open, in `signoff/pending`: the check of the top's Liberty
+model in `make handoff` misses its 5 ps against the flat run (up to 73 ps
+optimistic at the scan ports), so chip-level timing should use the
+netlists and parasitics. The table gives each target of the specification
+against run 34's figure. RTL is frozen at `dddd159`; the changes since,
+with their reasons, are listed in the specification's "RTL freeze".
 
-Runs are described in `runs/runs.rst`; figures are from the flow's own
-reports at the commit that adds this table. The open items are listed in
-`signoff/pending`.
+| Target (specification) | Required | Measured, run 34 |
+|---|---|---|
+| Sign-off, tile (`signoff run`) | SIGNOFF PASS | **PASS**, 27 checks |
+| Sign-off, top (`signoff run`) | SIGNOFF PASS | **PASS**, 29 checks |
+| Core clock at SS | 943 ps | tile +24.4 ps; top +15.7 ps (sign-off) |
+| Hold at FF | >= 0 | tile +7.8 ps; top +8.5 ps at FF, +13.6 ps at SS (sign-off) |
+| Throughput, full-rate workload | 24 cycles per region | 24.00 (sign-off bench) |
+| Latency, buffer read to output | <= 34 cycles | 28 (sign-off bench) |
+| Tile cells (C = 6) | about 26,000, planned 21,300 | 21,296 synthesized, 21,309 routed |
+| Top's own cells | about 16,000, planned 27,000 | 27,275 synthesized, 33,115 routed; sign-off's size check counts 25,638 logic cells against 48,000 |
+| Tile utilization | 54% | 54.41% (`make measure`) |
+| Tile outline | 2:1, frozen | 104.976 x 54.000 um |
+| Channels between tiles | <= 10 um | 5.424 um (`make measure`) |
+| Tile routing layers | M1 to M6 | M1 to M6, 0 DRC markers beyond stock rules |
+| Top routing layers | M1 to M7, M8 and M9 power | M2 to M7 signals, 0 router markers, 0 DRC markers beyond stock rules |
+| SLVT share | <= 35% per level | tile 17.77%, top 9.35% (`make measure`) |
+| Top global-route overflow | 0 | 0 |
+| Static IR drop | 1% tile, 2% top | tile 0.28%; top VDD 1.77%, VSS 1.30% |
+| Slew at SS | <= 320 ps | top 319.1 ps at `place4794/A`, whose driver has no larger cell |
+| Clock skew, insertion | -- | tile 37.8 ps; top 76.1 ps skew, 455.2 ps mean arrival, port-register skew 32.4 ps (sign-off); sinks 336 to 520 ps at SS (`make measure`) |
+| Four-state simulation | no control output unknown | PASS, RTL and netlist |
+| Scan shift | every chain | tile 4 chains, PASS; top 36 chains (32 tile chains of 680 and 681 flops, 3 of 2,550 and one of 84), PASS |
+| Flat timing across the hierarchy | met at SS and FF | setup +6.6 ps SS, +234.5 ps FF; hold +13.6 ps SS, +4.5 ps FF (`make measure`) |
+| Power, sustained workload | -- | 170.24 mW at TT, an estimate (typical-only SRAM models) |
+
+Runs are described in `runs/runs.rst`. Run 33, the first clean build, failed
+the top's sign-off on one slew and one hold path; the ECO stage was changed
+at both causes for run 34 (`runs/clean_build.rst`). `runs/signoff.csv`
+holds the figures of run 34's sign-off runs.
+
+## Hand-off
+
+`make handoff` writes the chip team's files into `build/handoff` from the
+signed-off databases: the top's GDS with the tile merged (the SRAMs stay
+the kit's empty abstract cells), its LEF abstract, Liberty at SS, TT and FF,
+the netlists and SPEF of both levels, the SDC of each mode, the tile's LEF
+and Liberty, and timing reports by path group at SS and FF in both modes,
+per level and flat. It ends with the check of the top's abstracts. The LEF
+matches the routed database; the Liberty model misses (see above). The
+integration notes (`doc/integration.rst`) describe the pins, supplies,
+clocks, budgets, resets, configuration, scan and power for the chip team.
 
 ## Contents
 
