@@ -93,6 +93,19 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,SS TT FF,\
   $(eval $(call handoff_corner,$(level),$(corner)))))
 
+# The top's model from the nominal one of its session: the SDC's drive into
+# the model's pins, then every arc measured again on the flat design
+define handoff_model
+.PHONY: handoff-model-drive-$(1) handoff-model-$(1)
+handoff-model-drive-$(1):
+	$$(call handoff_run,model_drive_$(1),$(handoff_env) CORNER=$(1) $(handoff_sta) scripts/handoff_model_drive.tcl)
+
+handoff-model-$(1):
+	$$(call handoff_run,model_$(1),$(handoff_env) CORNER=$(1) $(handoff_sta) scripts/handoff_model.tcl)
+endef
+
+$(foreach corner,SS TT FF,$(eval $(call handoff_model,$(corner))))
+
 # ----------------------------------------------------------------------------
 # Timing reports
 # ----------------------------------------------------------------------------
@@ -143,6 +156,7 @@ handoff-readme:
 HANDOFF_STEPS := \
   $(foreach level,$(HANDOFF_LEVELS),handoff-copy-$(level)) handoff-copy-views handoff-gds handoff-lef \
   $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,SS TT FF,handoff-$(level)-$(corner))) \
+  $(foreach corner,SS TT FF,handoff-model-drive-$(corner) handoff-model-$(corner)) \
   $(foreach level,$(HANDOFF_LEVELS) flat,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
     handoff-timing-$(level)-$(mode)-$(corner)))) \
   handoff-check-lef $(foreach corner,$(HANDOFF_CORNERS),handoff-check-model-$(corner)) \

@@ -4,8 +4,8 @@
 
 # Run from the project root, one corner a session:
 #   CORNER=SS HANDOFF_DIR=build/handoff sta -no_splash -threads 4 -exit scripts/check_abstract_model.tcl
-# MODEL and PORTS name other files than the hand-off's model of the corner
-# and the flat run's port table in mode func. Exit status 1 when a port
+# MODEL, EARLY and PORTS name other files than the hand-off's late and
+# early models of the corner and the flat run's port table in mode func. Exit status 1 when a port
 # differs by more than the tolerance, 2 when the check cannot run.
 
 set tolerance_ps 5.0
@@ -55,15 +55,17 @@ proc read_port_table {file} {
   foreach line $lines {
     if {[regexp {^reference (\S+) (\S+) early (-?[\d.]+) late (-?[\d.]+)$} $line -> clock pin early late]} {
       dict set references $clock [list $pin $early $late]
-    } elseif {[regexp {^port\s+dir\s+setup_ps\s+hold_ps$} $line]} {
+    } elseif {[regexp {^port\s+dir\s+setup_rise\s+setup_fall\s+hold_rise\s+hold_fall$} $line]} {
       set header 1
-    } elseif {$header && [regexp {^(\S+)\s+(input|output)\s+(\S+)\s+(\S+)$} $line -> port direction setup hold]} {
-      foreach value [list $setup $hold] {
+    } elseif {$header && [regexp {^(\S+)\s+(input|output)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)$} $line -> port direction \
+        setup_rise setup_fall hold_rise hold_fall]} {
+      set values [list $setup_rise $setup_fall $hold_rise $hold_fall]
+      foreach value $values {
         if {$value ne "none" && ![string is double -strict $value]} {
           error "$file: cannot read the line '$line'"
         }
       }
-      dict set slacks $port [list $direction $setup $hold]
+      dict set slacks $port [list $direction {*}$values]
     } else {
       error "$file: cannot read the line '$line'"
     }
@@ -122,6 +124,7 @@ proc offset_delay {command arguments} {
 if {[catch {
   if {![info exists ::env(FLOW_HOME)]} { error "FLOW_HOME is not set" }
   source scripts/measure_common.tcl
+  source scripts/model_ports.tcl
   source flow/lib/platform.tcl
   source flow/puppi_top/setup.tcl
 
@@ -130,41 +133,23 @@ if {[catch {
   if {$corner ni {SS FF}} { error "CORNER is $corner, want SS or FF" }
   set tag     [dict get {SS slow FF fast} $corner]
   set model   [expr {[info exists ::env(MODEL)] ? $::env(MODEL) : "$handoff/$design_name/${design_name}_$tag.lib"}]
+  set early   [expr {[info exists ::env(EARLY)] ? $::env(EARLY) : "$handoff/$design_name/${design_name}_${tag}_early.lib"}]
   set ports   [expr {[info exists ::env(PORTS)] ? $::env(PORTS) : "$handoff/timing/flat_func_${corner}_ports.txt"}]
   set netlist $handoff/$design_name/$design_name.v
-  foreach file [list $model $ports $netlist $sdc_func] {
+  foreach file [list $model $early $ports $netlist $sdc_func] {
     if {![file exists $file]} { error "no file $file" }
   }
   lassign [read_port_table $ports] references flat
 
-  # One instance of the model, its ports wired to the wrapper's of the same
-  # name, which the netlist's declarations give
-  set channel [open $netlist]
-  set text [read $channel]
-  close $channel
-  set declarations [regexp -all -inline -line {^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?(\S+)\s*;} $text]
-  if {![llength $declarations]} { error "$netlist declares no port" }
-  set names {}
-  set lines {}
-  foreach {match direction range name} $declarations {
-    lappend names $name
-    lappend lines "  $direction [string trim $range] $name;"
-  }
-  file mkdir $handoff/check
   set wrapper $handoff/check/${design_name}_wrapper.v
-  set channel [open $wrapper w]
-  puts $channel "// Written by scripts/check_abstract_model.tcl from [file tail $netlist]"
-  puts $channel "module ${design_name}_wrapper ([join $names {, }]);"
-  puts $channel [join $lines \n]
-  puts $channel "  $design_name u_model ([join [lmap name $names {string cat .$name ($name)}] {, }]);"
-  puts $channel "endmodule"
-  close $channel
+  write_model_wrapper $netlist $wrapper
 
   # Kit cells for the SDC's driving cell and macro derates, then the model
   suppress_msg 1212
   foreach file [liberty_files $corner $vt_list] { read_liberty $file }
   foreach name $kit_macros { read_liberty [macro_liberty $name] }
-  read_liberty $model
+  read_liberty -max $model
+  read_liberty -min $early
   read_verilog $wrapper
   link_design ${design_name}_wrapper
   if {[get_property [get_cells u_model] liberty_cell] eq "NULL"} {
@@ -180,6 +165,10 @@ if {[catch {
   set ::clock_tree_built 1
   read_sdc $sdc_func
   set_propagated_clock [all_clocks]
+
+  # The model's arcs hold the engine's own derates
+  set_timing_derate -early 1.0 -cell_delay [get_cells u_model]
+  set_timing_derate -late 1.0 -cell_delay [get_cells u_model]
 } message]} {
   puts "ERROR check_abstract_model could not run: $message"
   exit 2
@@ -193,13 +182,17 @@ if {[catch {
   set channel [open $report w]
   puts $channel "Port slacks of $design_name at $corner in mode func: flat run against the model"
   puts $channel "Flat: $ports"
-  puts $channel "Model: $model in $wrapper"
+  puts $channel "Model: $model and $early in $wrapper"
   dict for {clock reference} $references {
     lassign $reference pin early late
     puts $channel [format "Budgets of %s count from %s (early %.1f ps, late %.1f ps)" $clock $pin $early $late]
   }
-  puts $channel [format "\n%-24s %-6s %9s %9s %7s %9s %9s %7s" \
-    port dir flat_su model_su diff flat_ho model_ho diff]
+  # Each port is compared rising and falling, so that an arc of either
+  # edge is seen, and not only the worse one
+  set sides {setup_rise setup_fall hold_rise hold_fall}
+  set row_format "%-24s %-6s[string repeat { %9s %9s %7s} 4]"
+  puts $channel "\nSlacks in ps of a rising and a falling port, flat run, model and difference"
+  puts $channel [format $row_format port dir {*}[concat {*}[lmap side $sides {list flat_$side model - }]]]
 
   set compared {setup 0 hold 0}
   set missing {}
@@ -207,24 +200,23 @@ if {[catch {
   set outside {}
   set worst_difference 0.0
   set groups {}
-  foreach row [port_slacks] {
-    lassign $row port direction model_setup model_hold
+  foreach row [port_edge_slacks] {
+    set port [lindex $row 0]
+    set direction [lindex $row 1]
     if {![dict exists $flat $port]} { error "port $port is not in the flat run's table" }
-    lassign [dict get $flat $port] flat_direction flat_setup flat_hold
+    set flat_row [dict get $flat $port]
+    set flat_direction [lindex $flat_row 0]
     if {$flat_direction ne $direction} { error "port $port is $direction here and $flat_direction in the flat run" }
     set group [group_of $port $direction]
     set cells [list $port $direction]
-    if {[dict exists $unmatched_groups $group]} {
-      foreach name {model_setup model_hold} {
-        if {[set $name] ne "none"} { set $name [format %.1f [set $name]] }
+    set unmatched [dict exists $unmatched_groups $group]
+    foreach side $sides flat_value [lrange $flat_row 1 end] model_value [lrange $row 2 end] {
+      set kind [lindex [split $side _] 0]
+      if {$model_value ne "none"} { set model_value [format %.1f $model_value] }
+      if {$unmatched} {
+        lappend cells $flat_value $model_value -
+        continue
       }
-      lappend cells $flat_setup $model_setup - $flat_hold $model_hold -
-      puts $channel [format "%-24s %-6s %9s %9s %7s %9s %9s %7s" {*}$cells]
-      continue
-    }
-    foreach side {setup hold} {
-      set flat_value  [set flat_$side]
-      set model_value [set model_$side]
       if {$flat_value eq "none" && $model_value eq "none"} {
         lappend cells - - -
         continue
@@ -236,17 +228,17 @@ if {[catch {
       }
       if {$flat_value eq "none"} {
         lappend model_only "$port $side"
-        lappend cells - [format %.1f $model_value] -
+        lappend cells - $model_value -
         continue
       }
       set difference [expr {$model_value - $flat_value}]
-      dict incr compared $side
+      dict incr compared $kind
       if {abs($difference) > $tolerance_ps} { lappend outside [list $port $side $difference] }
       set worst_difference [expr {max($worst_difference, abs($difference))}]
-      lappend cells [format %.1f $flat_value] [format %.1f $model_value] [format %+.1f $difference]
+      lappend cells [format %.1f $flat_value] $model_value [format %+.1f $difference]
 
       # Worst slack of the group on either side, and its largest difference
-      foreach {key value} [list flat_$side $flat_value model_$side $model_value] {
+      foreach {key value} [list flat_$kind $flat_value model_$kind $model_value] {
         if {![dict exists $groups $group $key] || $value < [dict get $groups $group $key]} {
           dict set groups $group $key $value
         }
@@ -255,7 +247,7 @@ if {[catch {
         dict set groups $group difference $difference
       }
     }
-    puts $channel [format "%-24s %-6s %9s %9s %7s %9s %9s %7s" {*}$cells]
+    puts $channel [format $row_format {*}$cells]
   }
   close $channel
 } message]} {
@@ -289,14 +281,14 @@ foreach {label direction patterns} $port_groups {
 }
 
 set prefix check_model_$corner
-puts [format "FIGURE %s_setup_ports %d" $prefix [dict get $compared setup]]
-puts [format "FIGURE %s_hold_ports %d" $prefix [dict get $compared hold]]
+puts [format "FIGURE %s_setup_slacks %d" $prefix [dict get $compared setup]]
+puts [format "FIGURE %s_hold_slacks %d" $prefix [dict get $compared hold]]
 puts [format "FIGURE %s_worst_difference_ps %.1f" $prefix $worst_difference]
 if {[llength $model_only]} {
   puts "NOTE [llength $model_only] port checks constrained by the model only, first: [lindex $model_only 0]"
 }
 set text "model of $design_name at $corner: [dict get $compared setup] setup and\
-  [dict get $compared hold] hold port slacks, worst difference [format %.1f $worst_difference] ps, report $report"
+  [dict get $compared hold] hold port slacks (rising and falling), worst difference [format %.1f $worst_difference] ps, report $report"
 if {[dict get $compared setup] == 0 || [dict get $compared hold] == 0} {
   puts "FAIL $text: a side has no port to compare"
   exit 1

@@ -19,15 +19,15 @@ proc read_lines {file} {
 set empty_cells [read_lines $handoff/check/gds_cells.txt]
 set references {}
 foreach corner {SS FF} {
-  foreach line [read_lines $handoff/timing/puppi_top_func_${corner}_ports.txt] {
+  foreach line [read_lines $handoff/timing/flat_func_${corner}_ports.txt] {
     if {[regexp {^reference (\S+) (\S+) early (\S+) late (\S+)$} $line -> clock pin early late]} {
       lappend references [format "  %-6s %-6s %8.1f %8.1f  %s" $corner $clock $early $late $pin]
     }
   }
 }
-if {![llength $references]} { error "no reference register in the top's port tables" }
+if {![llength $references]} { error "no reference register in the flat runs' port tables" }
 set verdicts {}
-foreach step {check_lef check_model_SS check_model_FF} {
+foreach step {model_SS model_TT model_FF check_lef check_model_SS check_model_FF} {
   foreach line [read_lines $handoff/logs/$step.log] {
     if {[regexp {^(PASS|FAIL|ERROR) } $line]} { lappend verdicts "  $line" }
   }
@@ -60,8 +60,8 @@ SPEF carry the corner in their name (slow SS, typical TT, fast FF).
 
 [join $files \n]
 
-The folder logs holds each step's log and wall time, and work the model's
-constraints.
+The folder logs holds each step's log and wall time, and work the nominal
+models, the drive tables, the wrapper and the model's constraints.
 
 3. Layout
 
@@ -80,28 +80,46 @@ above M7.
 
 4. Timing views
 
-Each Liberty model was written by write_timing_model in an OpenROAD session
-of its own corner, from the functional SDC without its driving cell and
-with the test pins free, so that it also holds the scan arcs of mode shift.
+puppi_top/puppi_top_CORNER.lib and puppi_top_CORNER_early.lib model the
+top's ports at each corner. The first serves max (setup) analysis and the
+second min (hold) analysis, as read_liberty -max and -min read them in
+OpenSTA. Both hold the same setup and hold checks. Their clock-to-output
+arcs differ: the latest path in the first, the earliest in the second. The
+arcs hold the engine's own derates (5%, and 10% on the SRAMs' arcs), so the
+chip's derates must be set to 1.0 on the engine's instances.
+
+write_timing_model wrote a nominal model in the top's session of each
+corner (work/puppi_top_CORNER_nominal.lib), from the functional SDC
+without its driving cell and with the test pins free, so that it also
+holds the scan arcs of mode shift. scripts/handoff_model.tcl then measured
+every clocked arc again on the flat design, with the SDC's driving cells,
+loads and derates, less the delay of the same driving cell into the model
+pin's capacitance (work/puppi_top_CORNER_drive.txt). It kept the nominal
+model's pins, capacitances and load tables. The model therefore gives the
+flat run's port slacks at the SDC's drive and load. With another driver,
+the port's own wire is seen as one lumped load on the pin. The resets'
+arcs (rst_n, presetn) stay nominal, because a set_max_delay bounds their
+paths instead of a clock.
+
 The tile's LEF and Liberty are those that the top was built and signed off
-with.
+with. They are nominal models from write_timing_model, so the top's own
+timing read with them is optimistic into the tiles by up to about 25 ps at
+SS. Timing across the hierarchy should use the flat netlists and SPEF or
+the top's model.
 
 The SDCs source /opt/signoff/sdc.tcl, whose at_mean_arrival counts every
 port budget from the register nearest the mean clock arrival. A model has
 no registers, so a budget must be moved by that register's clock arrival
 after the clk pin, late for setup and early for hold. The table gives it in
-ps as sign-off reads the top (tile by its views, mode func). The flat runs
-count the tiles' registers into the mean and pick another register, whose
-arrival differs by a few ps.
+ps as the flat run (mode func) reads it, and the model's arcs count from
+the same register.
 
   corner clock     early     late  reference register
 [join $references \n]
 
-The model's arcs are nominal, because write_timing_model sets the SDC's
-derates aside. The chip's derates apply to its clock-to-output arcs but not
-to its setup and hold values, and its clock-to-output arcs are the latest
-path of each output and serve hold too. check/model_SS.txt and
-check/model_FF.txt compare the model's port slacks with the flat run's.
+check/model_SS.txt and check/model_FF.txt compare the model's port slacks,
+in a one-instance wrapper with the SDC's budgets moved as above, with the
+flat run's.
 
 [join $verdicts \n]
 

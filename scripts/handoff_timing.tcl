@@ -62,8 +62,8 @@ proc report_group {report label options delay} {
   return [tcl::mathfunc::min {*}[lmap {match slack} $slacks {set slack}]]
 }
 
-# Slack at every port and the register that the port budgets count from,
-# for the check of the top's model
+# Slack at every port, rising and falling, and the register that the port
+# budgets count from, for the check of the top's model (ps)
 proc write_port_slacks {file} {
   set channel [open $file w]
   foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
@@ -78,13 +78,12 @@ proc write_port_slacks {file} {
     puts $channel [format "reference %s %s early %.2f late %.2f" $clock [get_full_name $pin] \
       [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
   }
-  puts $channel [format "%-24s %-6s %10s %10s" port dir setup_ps hold_ps]
-  foreach row [port_slacks] {
-    lassign $row port direction setup hold
-    foreach name {setup hold} {
-      if {[set $name] ne "none"} { set $name [format %.2f [set $name]] }
-    }
-    puts $channel [format "%-24s %-6s %10s %10s" $port $direction $setup $hold]
+  puts $channel [format "%-24s %-6s %10s %10s %10s %10s" port dir setup_rise setup_fall hold_rise hold_fall]
+  foreach row [port_edge_slacks] {
+    set values [lmap value [lrange $row 2 end] {
+      if {$value eq "none"} { string cat none } else { format %.2f $value }
+    }]
+    puts $channel [format "%-24s %-6s %10s %10s %10s %10s" {*}[lrange $row 0 1] {*}$values]
   }
   close $channel
 }
@@ -97,12 +96,14 @@ if {[catch {
   if {$level eq "flat"} {
     if {![info exists ::env(FLOW_HOME)]} { error "FLOW_HOME is not set" }
     source scripts/measure_common.tcl
+    source scripts/model_ports.tcl
     source flow/lib/platform.tcl
     source flow/puppi_top/setup.tcl
   } else {
     set ::env(BLOCK) $level
     source flow/lib/common.tcl
     source scripts/measure_common.tcl
+    source scripts/model_ports.tcl
     # Sign-off's reading of the SDC: test pins held, ports at their budgets
     unset -nocomplain ::flow_test_free ::flow_port_margin
     set_thread_count $::env(THREADS)

@@ -169,7 +169,9 @@ proc write_corner {corner} {
   puts [format "handoff: %s at %s, setup %.1f ps, hold %.1f ps, clk mean arrival %.1f ps" \
     $design_name $corner [sta::time_sta_ui [sta::worst_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [mean_clock_arrival clk]]
-  set model $out_dir/${design_name}_$tag.lib
+  # scripts/handoff_model.tcl measures the arcs again on the flat design and
+  # writes the delivered model from this one
+  set model $work_dir/${design_name}_${tag}_nominal.lib
   write_timing_model -library_name ${design_name}_$tag -cell_name $design_name $model.part
   write_with_header $model \
     "/* Written by flow/lib/handoff.tcl (write_timing_model) from [file tail $final_db] at $corner */"
