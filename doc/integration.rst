@@ -15,8 +15,9 @@ sector, and the chip carries six of them. Each engine is one hard macro,
 each other. Function, ports and registers are given in the specification
 and the interface, and are not repeated here.
 
-Every figure below names the run that produced it, run 32 for the top and
-run 10 for the tile. The SRAM macros are the kit's abstract
+Every figure below names the run that produced it, run 34 for the top and
+run 10 for the tile. Run 34 is the clean build that signs off both levels,
+and its tile is identical to run 10's. The SRAM macros are the kit's abstract
 ``fakeram_256x64`` and ``fakeram7_256x32`` models, whose timing and power
 exist at the typical corner only. Figures that rest on them are marked as
 estimates.
@@ -37,9 +38,9 @@ The outline of the routed top is given below.
 ==========  ==========================================  ======
 Figure      Value                                       Run
 ==========  ==========================================  ======
-Die         490.212 x 172.530 um                        32
-Die area    84,576 um²                                  32
-Core        (2.160, 2.160) to (488.052, 170.370) um     32
+Die         490.212 x 172.530 um                        34
+Die area    84,576 um²                                  34
+Core        (2.160, 2.160) to (488.052, 170.370) um     34
 ==========  ==========================================  ======
 
 Orientation
@@ -61,8 +62,8 @@ track.
 =======  ==========  ===========  ===================  ======
 Layer    Direction   Pitch (um)   First track (um)     Run
 =======  ==========  ===========  ===================  ======
-M5       vertical    0.048        x = 0.012            32
-M6       horizontal  0.064        y = 0.016            32
+M5       vertical    0.048        x = 0.012            34
+M6       horizontal  0.064        y = 0.016            34
 =======  ==========  ===========  ===================  ======
 
 Pins
@@ -78,10 +79,10 @@ M5 pins 0.192 um deep and 0.024 um wide.
 =======  =======  =====  =====================================  ======
 Edge     Layer    Pins   Ports                                  Run
 =======  =======  =====  =====================================  ======
-West     M6       264    ``rgn_chg_*``, ``rgn_neu_*``           32
-East     M6       132    ``jet_*``                              32
-South    M5       159    clocks, resets, APB, test and scan     32
-North    --       0      --                                     32
+West     M6       264    ``rgn_chg_*``, ``rgn_neu_*``           34
+East     M6       132    ``jet_*``                              34
+South    M5       159    clocks, resets, APB, test and scan     34
+North    --       0      --                                     34
 =======  =======  =====  =====================================  ======
 
 The stream pins face the spine, which carries the feeders and the central
@@ -93,9 +94,9 @@ pins of its stream, with the spans below.
 =========  ===============  ======  =====  ========================  ======
 Stream     Ports            Edge    Pins   Span (um)                 Run
 =========  ===============  ======  =====  ========================  ======
-Charged    ``rgn_chg_*``    west    132    y = 60.480 to 87.840      32
-Neutral    ``rgn_neu_*``    west    132    y = 87.936 to 115.296     32
-Output     ``jet_*``        east    132    y = 60.544 to 115.232     32
+Charged    ``rgn_chg_*``    west    132    y = 60.480 to 87.840      34
+Neutral    ``rgn_neu_*``    west    132    y = 87.936 to 115.296     34
+Output     ``jet_*``        east    132    y = 60.544 to 115.232     34
 =========  ===============  ======  =====  ========================  ======
 
 South edge
@@ -111,18 +112,18 @@ each pin is in the routed database.
 ======================  =====  ==========================  ===============================================  ======
 Span x (um)             Pins   Place                       Ports                                            Run
 ======================  =====  ==========================  ===============================================  ======
-46.896 to 50.952        8      west of tiles 0 and 4       ``scan_in[3:0]``, ``scan_in[19:16]``             32
-157.152 to 161.880      16     channel, columns 0 and 1    ``scan_out[3:0]``, ``scan_out[19:16]``,          32
+46.896 to 50.952        8      west of tiles 0 and 4       ``scan_in[3:0]``, ``scan_in[19:16]``             34
+157.152 to 161.880      16     channel, columns 0 and 1    ``scan_out[3:0]``, ``scan_out[19:16]``,          34
                                                            ``scan_in[7:4]``, ``scan_in[23:20]``
-165.168 to 264.696      83     under tile 5                ``apb_*``, ``pclk``, ``presetn``                 32
-267.504 to 272.280      18     middle channel              ``scan_out[7:4]``, ``scan_out[23:20]``,          32
+165.168 to 264.696      83     under tile 5                ``apb_*``, ``pclk``, ``presetn``                 34
+267.504 to 272.280      18     middle channel              ``scan_out[7:4]``, ``scan_out[23:20]``,          34
                                                            ``clk``, ``rst_n``, ``scan_in[11:8]``,
                                                            ``scan_in[27:24]``
-277.008 to 322.776      10     under tile 6                ``scan_in[35:32]``, ``scan_out[35:32]``,         32
+277.008 to 322.776      10     under tile 6                ``scan_in[35:32]``, ``scan_out[35:32]``,         34
                                                            ``test_mode``, ``test_se``
-377.952 to 382.680      16     channel, columns 2 and 3    ``scan_out[11:8]``, ``scan_out[27:24]``,         32
+377.952 to 382.680      16     channel, columns 2 and 3    ``scan_out[11:8]``, ``scan_out[27:24]``,         34
                                                            ``scan_in[15:12]``, ``scan_in[31:28]``
-488.256 to 489.960      8      east of tiles 3 and 7       ``scan_out[15:12]``, ``scan_out[31:28]``         32
+488.256 to 489.960      8      east of tiles 3 and 7       ``scan_out[15:12]``, ``scan_out[31:28]``         34
 ======================  =====  ==========================  ===============================================  ======
 
 Supplies
@@ -139,8 +140,8 @@ through bumps directly above the engine. The straps are given below.
 =====  =======  ===========  ============  ======================  ======
 Net    Straps   Width (um)   Pitch (um)    First strap centre      Run
 =====  =======  ===========  ============  ======================  ======
-VSS    68       2.0          7.143         x = 3.571 um            32
-VDD    68       2.0          7.143         x = 7.142 um            32
+VSS    68       2.0          7.143         x = 3.571 um            34
+VDD    68       2.0          7.143         x = 7.142 um            34
 =====  =======  ===========  ============  ======================  ======
 
 Bumps
@@ -177,17 +178,17 @@ signal wire length of the routed top.
 =======  ======================================================  ==============  ======
 Layer    Use                                                     Signals (um)    Run
 =======  ======================================================  ==============  ======
-M1       cell rails                                              0               32
-M2       cell rails, signals                                     91,957          32
-M3       signals                                                 143,222         32
-M4       signals, SRAM pins                                      152,549         32
-M5       signals, south pins, tile pins, straps in the spine     49,867          32
+M1       cell rails                                              0               34
+M2       cell rails, signals                                     92,575          34
+M3       signals                                                 142,365         34
+M4       signals, SRAM pins                                      155,309         34
+M5       signals, south pins, tile pins, straps in the spine     50,397          34
          and over the SRAMs
-M6       signals, west and east pins, tile supply pins, straps   78,102          32
-M7       signals over the tiles, straps onto the tiles' supply   2,150           32
+M6       signals, west and east pins, tile supply pins, straps   76,859          34
+M7       signals over the tiles, straps onto the tiles' supply   1,627           34
          pins and the spine's M6 straps
-M8       supply mesh, horizontal straps                          0               32
-M9       supply mesh, vertical straps, supply pins               0               32
+M8       supply mesh, horizontal straps                          0               34
+M9       supply mesh, vertical straps, supply pins               0               34
 =======  ======================================================  ==============  ======
 
 Clocks
@@ -207,8 +208,8 @@ Clock      Pin x (um)  Period   Sinks  SS min  SS      SS max  FF min  FF      F
                                        (ps)    mean    (ps)    (ps)    mean    (ps)
                                                (ps)                            (ps)
 =========  ==========  =======  =====  ======  ======  ======  ======  ======  ======  ======
-``clk``    269.772     943 ps   8,405  317.9   497.3   547.0   190.9   287.1   347.9   32
-``pclk``   263.532     10 ns    93     167.6   214.8   235.0   97.4    117.9   134.4   32
+``clk``    269.772     943 ps   8,409  335.9   484.5   519.9   195.8   284.5   302.1   34
+``pclk``   263.532     10 ns    88     159.2   186.1   192.2   87.1    101.7   114.0   34
 =========  ==========  =======  =====  ======  ======  ======  ======  ======  ======  ======
 
 In mode ``shift`` ``clk`` runs at 10 ns. The tiles' clock pins are the
@@ -228,8 +229,8 @@ sign-off run are given below.
 Clock      Mean SS    Mean TT    Mean FF    Port registers   Worst offset  Limit (ps)    Run
            (ps)       (ps)       (ps)                        SS (ps)
 =========  =========  =========  =========  ===============  ============  ============  ======
-``clk``    465.9      340.5      270.1      355              36.9          47.15         32
-``pclk``   202.2      143.2      111.2      78               16.9          500           32
+``clk``    455.2      335.5      268.2      355              32.4          47.15         34
+``pclk``   173.1      123.0      95.2       78               4.6           500           34
 =========  =========  =========  =========  ===============  ============  ============  ======
 
 To meet the budgets, the chip's tree must reach the engine's clock pin
@@ -327,9 +328,9 @@ but none of the worst paths below touches one.
 Analysis                          Setup SS     Hold SS      Setup FF    Hold FF     Run
                                   (ps)         (ps)         (ps)        (ps)
 ================================  ===========  ===========  ==========  ==========  ======
-Sign-off, mode ``func``           +13.0        +6.3         +244.6      +4.9        32
-Sign-off, mode ``shift``          +344.8       +6.3         +617.0      +4.9        32
-Flat, mode ``func``               +7.4         +6.3         +236.8      +4.9        32
+Sign-off, mode ``func``           +15.7        +13.6        +240.6      +8.5        34
+Sign-off, mode ``shift``          +411.0       +13.6        +640.5      +8.5        34
+Flat, mode ``func``               +6.6         +13.6        +234.5      +4.5        34
 ================================  ===========  ===========  ==========  ==========  ======
 
 Resets and configuration
@@ -396,11 +397,11 @@ are given below, from the scan-shift simulation of the routed top.
 ================  ========  ===========  ===========================  ======
 Ports             Clock     Chains       Flops per chain              Run
 ================  ========  ===========  ===========================  ======
-0 to 31           ``clk``   32 (tiles)   680, and 681 for every       32
+0 to 31           ``clk``   32 (tiles)   680, and 681 for every       34
                                          chain 4t + 3
-32 to 34          ``clk``   3 (top)      2,550                        32
-35                ``pclk``  1 (top)      84                           32
-All               --        36           29,502 flops in total        32
+32 to 34          ``clk``   3 (top)      2,550                        34
+35                ``pclk``  1 (top)      84                           34
+All               --        36           29,502 flops in total        34
 ================  ========  ===========  ===========================  ======
 
 The kit's scan flop has only an inverting output, so each flop inverts the
@@ -425,7 +426,7 @@ Pin              Use
 ===============  ===========================================================
 
 Shifting is timed in mode ``shift`` (see "Port budgets and timing"). The
-scan-shift simulation of run 32 shifted a pattern through all 36 chains,
+scan-shift simulation of run 34 shifted a pattern through all 36 chains,
 without cell delays, and passed.
 
 Power and IR drop
@@ -445,16 +446,16 @@ therefore estimates.
 =================================  ==============  ====================  ======
 Part                               Power (mW)      Note                  Run
 =================================  ==============  ====================  ======
-Top's own cells                    18.65           clock 6.67 mW         32
+Top's own cells                    18.66           clock 6.50 mW         34
 Tile, each copy                    11.46           clock 1.66 mW         10
-Eight tiles                        91.72                                 32
-Ten SRAMs, models                  29.86           estimate              32
-Ten SRAMs, 3 mW added to each      30.00           estimate              32
-Engine                             170.23          estimate              32
+Eight tiles                        91.72                                 34
+Ten SRAMs, models                  29.86           estimate              34
+Ten SRAMs, 3 mW added to each      30.00           estimate              34
+Engine                             170.24          estimate              34
 =================================  ==============  ====================  ======
 
-The workload window is 2,353 ns long, in which the engine takes 400.5 nJ
-(run 32, estimate). Activity comes from a simulation without cell delays,
+The workload window is 2,353 ns long, in which the engine takes 400.6 nJ
+(run 34, estimate). Activity comes from a simulation without cell delays,
 so glitch power is left out.
 
 Static IR drop
@@ -471,9 +472,9 @@ Level  Rail    Drop            Share     Worst place                            
 tile   VDD     0.28%, 1.93 mV  1.0%      adder tree register of lane 0             10
                                          (102.6, 11.1 um)
 tile   VSS     0.27%, 1.89 mV  1.0%      clock buffer (69.2, 37.8 um)              10
-top    VDD     1.77%, 12.4 mV  2.0%      SRAM of charged lane 1, bank A, at the    32
+top    VDD     1.77%, 12.4 mV  2.0%      SRAM of charged lane 1, bank A, at the    34
                                          south-west corner (10.5, 23.3 um)
-top    VSS     1.30%, 9.09 mV  2.0%      tile 0 (104.3, 142.3 um)                  32
+top    VSS     1.30%, 9.09 mV  2.0%      tile 0 (104.3, 142.3 um)                  34
 =====  ======  ==============  ========  ========================================  ======
 
 The top's figures rest on the estimated SRAM power, so they are estimates
@@ -496,6 +497,9 @@ Abstract                       ``puppi_top/puppi_top.lef``: outline, pins with
                                their layers, obstructions on M1 to M7, the M8
                                and M9 straps as supply pins
 Timing model                   ``puppi_top/puppi_top_{slow,typical,fast}.lib``
+                               for max analysis and
+                               ``puppi_top_{slow,typical,fast}_early.lib`` for
+                               min analysis
 Netlists                       ``puppi_top/puppi_top.v``, ``puppi_tile/puppi_tile.v``
 Parasitics                     ``puppi_top_{slow,typical,fast}.spef``,
                                ``puppi_tile_{slow,typical,fast}.spef``
@@ -510,29 +514,40 @@ Timing reports                 ``timing/``: worst setup and hold paths per path
 
 The kit has one set of extraction rules, so the three SPEF files of a level
 hold the same values. The abstract's pins are checked against the routed
-database by ``make handoff`` and match. The timing model is checked in a
-one-instance wrapper with the port budgets against the flat run, and it
-misses the check's 5 ps (see "Known limits"), so chip-level timing should
-use the netlist and parasitics of both levels rather than the model.
+database by ``make handoff`` and match.
+
+The timing model of a corner is a pair of Liberty files. The first is read
+for max analysis and the second for min analysis (``read_liberty -max`` and
+``-min`` in OpenSTA). Both hold the same setup and hold checks, and their
+clock-to-output arcs are the latest and the earliest path of each output.
+Every clocked arc was measured on the flat design, tiles included, with the
+engine's own derates, and the chip must therefore set the derates of the
+engine's instances to 1.0. The arcs count from the engine's clock pin, and
+the port budgets from the reference register of the flat run, whose clock
+arrival the hand-off's ``README.txt`` gives. At the constraints' driver and
+load of "Conditions", the model gives the flat run's port slacks. A check in
+a one-instance wrapper with the port budgets compared 990 setup and 990 hold
+slacks (each port rising and falling) with the flat run at SS and at FF and
+found them within 0.1 ps of each other, against a tolerance of 5 ps. With a
+different driver, the port's own wire inside the engine is seen as one
+lumped load on the pin, so a long port net (``apb_paddr[10]`` holds about
+39 fF) may then differ by several ps. The resets' arcs stay as
+``write_timing_model`` gives them, because a ``set_max_delay`` bounds their
+paths rather than a clock.
 
 Known limits
 ============
 
-The limits below stand at run 32 of the top and run 10 of the tile. Each
+The limits below stand at run 34 of the top and run 10 of the tile. Each
 is a target that was missed, a check that was not run or ran only in part,
 or a figure that rests on a model.
 
 ======================================  ===================================================
 Limit                                   Consequence for integration
 ======================================  ===================================================
-Figures from run 32                     The figures of this document come from run 32
-                                        of the top, an ECO on run 29's routed database,
-                                        and run 10 of the tile. The clean build of run
-                                        34 signs off both levels with its own routing,
-                                        and its figures are in the README and the runs.
-Top's own cells over the plan           Run 32 holds 33,727 placed cells of the top's
+Top's own cells over the plan           Run 34 holds 33,115 placed cells of the top's
                                         own, against about 16,000 planned and a ceiling
-                                        of 32,000. Sign-off's size check counts 25,578
+                                        of 32,000. Sign-off's size check counts 25,638
                                         logic cells, buffers and ties aside, and passes.
                                         The completion buffer's flops and the buffers
                                         of the clock tree and of hold repair make up
@@ -542,11 +557,15 @@ SRAM models typical-only                Timing of SRAM paths, power and IR drop 
                                         instead of 5%.
 SRAMs without layout                    The GDS holds empty cells for the ten SRAMs, and
                                         DRC and LVS took them as their LEF pins.
-Top timing model optimistic             In the check of run 32's databases the model is
-                                        up to 38 ps optimistic at the stream ports and
-                                        70 ps at the scan ports against the flat run.
-                                        The model leaves out the 5% derates, and one
-                                        arc per output serves setup and hold.
+Top model at one drive and load         The model's arcs are scalar checks and load
+                                        tables measured at the constraints' driver and
+                                        load. Another driver sees the port's own wire
+                                        as a lumped load. The resets' arcs are nominal.
+Tile views nominal                      The tile's Liberty views, with which the top was
+                                        built and signed off, leave the derates out. In
+                                        run 34 the top's worst setup slack into the
+                                        tiles at SS reads 66.9 ps with them and 42.3 ps
+                                        in the flat run, which passes and binds.
 DRC on part of the die                  The deck ran on 180 of the top's 900 windows
                                         and on 36 of the tile's 66. Markers of rules
                                         that stock blocks also break are not judged.
@@ -562,9 +581,6 @@ Test-mode capture not timed             No mode times ``test_mode`` = 1 with
                                         generated, and fault coverage was not measured.
 Equivalence in mode func only           The netlist comparison holds ``test_se`` and
                                         ``test_mode`` at 0 and leaves ``scan_out`` out.
-Four-state run not repeated             The four-state netlist simulation passed on
-                                        run 29's synthesis netlist, which run 32
-                                        shares, and was not run again.
 Tile power from one copy                Every tile is counted at the power of
                                         ``u_tile_0``. The other copies were not
                                         measured.

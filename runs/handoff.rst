@@ -126,3 +126,75 @@ sit below sign-off's (+15.7 ps) because the flat run takes its budget
 reference from the mean over every register, the tiles' included. The miss
 stands in ``signoff/pending``; a model written with early and late arcs, or
 with the derates folded in, was not tried.
+
+Runs 34 and 35: the top's model measured on the flat design
+-----------------------------------------------------------
+
+The model check above failed for three reasons, each seen in the wrapper's
+paths of run 34. ``write_timing_model`` sets the SDC's derates aside while
+it writes, so every arc was nominal. It keeps one clock-to-output delay per
+output, the latest, which also served hold. And the top's session reads the
+tiles by their own nominal views, which carry the same two limits into every
+port path that enters a tile (the scan inputs).
+
+``scripts/handoff_model.tcl`` now rewrites the model of each corner. In a
+flat session of both levels' netlists and SPEF, with the SDC's driving
+cells, loads and derates and the test pins free, it measures every clocked
+arc as ``write_timing_model`` defines it: a check is the data delay from the
+pin less the capture clock's latency plus the register's margin, and an
+output arc the arrival after the clock edge, for a rising and a falling
+port. The delay of the SDC's driving cell into the model pin's capacitance,
+which a user of the model sees in place of the port's own wire, is measured
+in a one-instance wrapper by ``scripts/handoff_model_drive.tcl`` and taken
+off. The nominal model's pins, capacitances and load tables are kept, and
+two files are written per corner: ``puppi_top_TAG.lib`` with the latest
+output arcs for max analysis and ``puppi_top_TAG_early.lib`` with the
+earliest for min analysis. The check reads them with ``read_liberty -max``
+and ``-min`` and sets the model instance's derates to 1.0, since the arcs
+hold the engine's own.
+
+Two first attempts missed. Measured without the driving cell, as the
+writer measures, the arcs left out the slew that the driver gives a long
+port wire: ``apb_paddr[10]`` drives 39.5 fF, its input buffer took 68.1 ps
+in the flat run after a 136.5 ps slew and less from an ideal edge, and APB
+inputs read up to 24.8 ps pessimistic. Before that, the output tables were
+moved at the SDC's 5 fF, while a delay calculator indexes them by the pin's
+own load as well (13.7 fF at ``rgn_chg_ready``), which left outputs 23 ps
+off.
+
+The check also compared only the worse edge of each port, so an edited
+rising setup arc of ``apb_paddr[3]`` (+10 ps) passed. The flat run's port
+table and the check now hold both edges (``scripts/model_ports.tcl``).
+
+.. code-block:: text
+
+   Model against flat at SS, worst port slack in ps by group (run 35)
+     group              flat_su  model_su   flat_ho  model_ho max_diff
+     regionizer in          6.6       6.6     104.2     104.2     +0.1
+     regionizer out       398.9     398.9      91.5      91.5     +0.0
+     jet stage in          36.7      36.7     114.1     114.1     +0.0
+     jet stage out        274.6     274.6      89.6      89.6     -0.1
+     APB in              4341.1    4341.1      47.0      46.9     -0.1
+     APB out             4608.0    4608.0     119.8     119.8     -0.1
+     scan in               42.3      42.3      61.4      61.4     +0.1
+     scan out             235.6     235.6     127.1     127.1     +0.1
+
+The table compares the check before and after, on run 34's databases.
+
+=======  ==============================  ==============================
+Corner   Written by the model writer      Measured on the flat design
+=======  ==============================  ==============================
+SS       943 of 990 over 5 ps,            0 of 1,980 over 5 ps,
+         worst 72.7 ps                    worst 0.1 ps
+FF       946 of 990 over 5 ps,            0 of 1,980 over 5 ps,
+         worst 45.6 ps                    worst 0.1 ps
+=======  ==============================  ==============================
+
+The check was seen to fail on two edited models: the rising setup arc of
+``apb_paddr[3]`` raised by 10 ps in the late file (``apb_paddr[3]
+setup_rise -10.0``) and the early rising arc of ``jet_data[5]`` lowered by
+10 ps (``jet_data[5] hold_rise -10.0``). The agreement is close by
+construction at the SDC's drive and load, so the check guards the writer,
+the files and the pin map rather than the model's accuracy under another
+driver, which was not measured. The resets' arcs stay nominal and are not
+compared. Each model session took about 4.6 minutes at 4 threads.

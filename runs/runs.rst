@@ -58,6 +58,8 @@ Run   Level       Stage        WNS (ps)   TNS (ps)  Hold    Overflow  DRC    Are
 33    puppi_top   sign-off     +16.5 (6)  0         -0.2    0         0      5,564      `Runs 33 and 34: clean builds`_
 34    puppi_tile  sign-off     +24.4      0         +7.8    --        0      2,900      `Runs 33 and 34: clean builds`_
 34    puppi_top   sign-off     +15.7 (6)  0         +8.5    0         0      5,541      `Runs 33 and 34: clean builds`_
+35    puppi_tile  release      +24.4      0         +7.8    --        0      2,900      `Run 35: release 1.0`_
+35    puppi_top   release      +15.7 (6)  0         +8.5    0         0      5,541      `Run 35: release 1.0`_
 ====  ==========  ===========  =========  ========  ======  ========  =====  =========  ===========================
 
 (1) Unplaced estimate with ideal wires and RVT cells only.
@@ -86,4 +88,5 @@ Records
 .. include:: top_eco.rst
 .. include:: clean_build.rst
 .. include:: handoff.rst
+.. include:: release.rst
 .. include:: mutants.rst

@@ -23,11 +23,11 @@ Run    Tree                                          Result
 13     As 12, with ``-balance_levels``               Setup skew 572 ps (795 ps source latency at
                                                      a spine register): worse
 14     Gates cloned to at most 16 registers (321     Skew 301 ps: the builder takes the gate
-       copies) and made the tree's sinks                copies for macros and put them on the
+       copies) and made the tree's sinks             copies for macros and put them on the
                                                      tiles' macro tree, 150 ps ahead of the
                                                      registers because of the tiles' insertion
 15     As 14, tiles off the net and hung later at    Setup +6.8 ps; skew 295 ps; hold -195 ps on
-       the registers' mean less 140 ps                8,384 endpoints before repair, -172 ps on
+       the registers' mean less 140 ps               8,384 endpoints before repair, -172 ps on
                                                      2,691 after 6,715 hold buffers, 2,267 of
                                                      them scan-in pins
 =====  ============================================  ==========================================

@@ -11,19 +11,21 @@ macros.
 
 ![Routed top of run 34: buffer block at the west end, four tiles above and four below the spine, weight maps at the east edge](runs/puppi_top_route.png)
 
-The design is **signed off on one clean build**. Run 34 is `make signoff`
-from a fresh clone with an empty `build/` folder: it rebuilt the tile from
-synthesis to its views and the top from synthesis through the scripted ECO
-(`flow/puppi_top/eco.tcl`) to GDS, and gave SIGNOFF PASS for `puppi_tile`
-and for `puppi_top`. Every own check of `make signoff` passed on the same
-build. The build's inputs are those of commit `de7a695`; later commits
-change only documents and records. Release 1.0 has not been made.
+**Release 1.0** is commit `af65b4a` (tag `v1.0`). The design is signed off
+on one clean build. Run 34 is `make signoff` from a fresh clone with an
+empty `build/` folder: it rebuilt the tile from synthesis to its views and
+the top from synthesis through the scripted ECO (`flow/puppi_top/eco.tcl`)
+to GDS, and gave SIGNOFF PASS for `puppi_tile` and for `puppi_top`. Every
+own check of `make signoff` passed on the same build. The build's inputs
+are those of commit `de7a695`, and the commits up to `af65b4a` change only
+documents, records and the hand-off scripts. On run 34's databases at
+`af65b4a`, `signoff run --release` gave SIGNOFF PASS on both levels and
+`make handoff` passed all 34 steps (run 35, `runs/release.rst`).
 
-One item is open, in `signoff/pending`: the check of the top's Liberty
-model in `make handoff` misses its 5 ps against the flat run (up to 73 ps
-optimistic at the scan ports), so chip-level timing should use the
-netlists and parasitics. The table gives each target of the specification
-against run 34's figure. RTL is frozen at `dddd159`; the changes since,
+Nothing is open in `signoff/pending`. The limits that the chip team must
+know (typical-only SRAM models, DRC on part of the die, the tile views'
+nominal arcs and others) are listed in the integration notes. The table
+gives each target of the specification against run 34's figure. RTL is frozen at `dddd159`; the changes since,
 with their reasons, are listed in the specification's "RTL freeze".
 
 | Target (specification) | Required | Measured, run 34 |
@@ -50,6 +52,7 @@ with their reasons, are listed in the specification's "RTL freeze".
 | Scan shift | every chain | tile 4 chains, PASS; top 36 chains (32 tile chains of 680 and 681 flops, 3 of 2,550 and one of 84), PASS |
 | Flat timing across the hierarchy | met at SS and FF | setup +6.6 ps SS, +234.5 ps FF; hold +13.6 ps SS, +4.5 ps FF (`make measure`) |
 | Power, sustained workload | -- | 170.24 mW at TT, an estimate (typical-only SRAM models) |
+| Top model against the flat run | within 5 ps | 0.1 ps at SS and at FF, 1,980 port slacks each (`make handoff`, run 35) |
 
 Runs are described in `runs/runs.rst`. Run 33, the first clean build, failed
 the top's sign-off on one slew and one hold path; the ECO stage was changed
@@ -63,9 +66,12 @@ signed-off databases: the top's GDS with the tile merged (the SRAMs stay
 the kit's empty abstract cells), its LEF abstract, Liberty at SS, TT and FF,
 the netlists and SPEF of both levels, the SDC of each mode, the tile's LEF
 and Liberty, and timing reports by path group at SS and FF in both modes,
-per level and flat. It ends with the check of the top's abstracts. The LEF
-matches the routed database; the Liberty model misses (see above). The
-integration notes (`doc/integration.rst`) describe the pins, supplies,
+per level and flat. The top's Liberty is a pair of files per corner, one
+for max and one for min analysis, whose arcs were measured on the flat
+design with the engine's own derates (`scripts/handoff_model.tcl`). It ends
+with the check of the top's abstracts: the LEF matches the routed database,
+and the model gives the flat run's port slacks at the constraints' drive
+and load. The integration notes (`doc/integration.rst`) describe the pins, supplies,
 clocks, budgets, resets, configuration, scan and power for the chip team.
 
 ## Contents
@@ -104,7 +110,7 @@ does not contain. The four-state and scan-shift checks need Icarus Verilog
 | `make measure` | tile utilization, channels, SLVT share, clock arrival by sink group and flat timing across the hierarchy at SS and FF |
 | `make four-state-rtl`, `make four-state-netlist` | the four-state Icarus run: no control output unknown after reset |
 | `make puppi_tile-scan-shift`, `make puppi_top-scan-shift` | a pattern shifted through every scan chain in mode `shift` |
-| `make handoff` | the chip team's files in `build/handoff` from the signed-off databases: the top's GDS with the tile merged, LEF and Liberty (SS, TT, FF), both netlists, SPEF per corner and SDC per mode, the tile's views, timing reports by path group per level and flat, and the check of the top's abstracts |
+| `make handoff` | the chip team's files in `build/handoff` from the signed-off databases: the top's GDS with the tile merged, LEF and Liberty (SS, TT, FF, max and min), both netlists, SPEF per corner and SDC per mode, the tile's views, timing reports by path group per level and flat, and the check of the top's abstracts |
 
 The own checks print `FIGURE` lines and end in PASS or FAIL; a check whose
 input is missing fails. Sign-off itself is the installed `signoff`
