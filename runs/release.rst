@@ -33,7 +33,9 @@ passed on both levels (19 and 20 items).
 ``make handoff`` then ran in the same clone after both release runs had
 ended, and passed all of its 34 steps, the model check included ("Runs 34
 and 35: the top's model measured on the flat design"). The tile's release
-run took 16 minutes, the top's 27 and ``make handoff`` about 40.
+run took 16 minutes, the top's 27 and ``make handoff`` 28 (its steps' wall
+time). Its excerpt equals that of the hand-off run made beside the release
+runs, in every figure but wall time.
 
 The DRC deck ran on 180 of the top's 900 windows and 36 of the tile's 66,
 as in every sign-off run, and the SRAM figures rest on typical-only models.
