@@ -73,6 +73,8 @@ Run   Level       Stage        WNS (ps)   TNS (ps)  Hold    Overflow  DRC    Are
                   route
 39    puppi_top   sign-off     +17.1 (6)  0         +7.8    0         0      5,403      `Run 39: the top on the gated tile with the trunk`_
 39b   puppi_top   ECO route    +17.8 (6)  0         +9.3    0         0      5,404      `Run 39: the top on the gated tile with the trunk`_
+39c   puppi_top   swap after   +17.8 (6)  0         +9.3    --        --     5,404      `Run 39: the top on the gated tile with the trunk`_
+                  route
 40a   puppi_top   global       +0.7       0         --      0         --     5,324      `Run 39: the top on the gated tile with the trunk`_
                   route
 ====  ==========  ===========  =========  ========  ======  ========  =====  =========  ===========================

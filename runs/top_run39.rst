@@ -67,6 +67,29 @@ plan, which lengthened it. Meeting 305 ps needs a sizing pass after that
 route, which was not made. The stream to GDS of run 39b was not made, as
 the stage was started by hand without the layout tool's setting.
 
+Run 39c tried that pass by hand on run 39b's final database. An OpenSTA
+session with SS and FF loaded, sign-off's parasitics of run 39b and the
+flow's SDC listed the drivers of every net with a pin over 290 ps, and gave
+each the faster flavour of the same cell, with the same footprint and pins,
+where hold through it stayed at 10 ps or more. Three drivers changed:
+``_38903_`` INVx2 R to SL (342.8 to 258.0 ps in that session), ``_39203_``
+INVx2 R to L (293.9 to 247.4 ps) and ``wire7052`` BUFx16f R to SL (295.8 to
+293.4 ps, a net whose wire sets its edge). The masters were swapped on the
+routed database, which keeps every wire, and sign-off's timing checks on
+it (``--only electrical,slack``) gave:
+
+.. code-block:: text
+
+   slew/func/SS  0 pins over; worst apb_prdata[0]_reg/D 0.2858 ns (at most 0.32)
+   slew/func/FF  0 pins over; worst u_completion_buffer.g_entry[25].u_joined_gate.u_icg_clone3/SE 0.2934 ns (at most 0.32)
+   figures: period_ns=0.943 setup_slack_ns=0.017816 hold_slack_ns=0.009303
+
+The worst slew is 293.4 ps, under the 305 ps target, and setup and hold
+equal run 39b's. The swap is not part of the flow: it was made by hand
+after the release build had started, and its GDS, DRC and LVS were not
+run. A flow stage for it must write the swap into the database from before
+extraction, since extraction drops the router's patches.
+
 Run 40a rebuilt run 39's tree and global route from its placement with
 the gate copies' groups raised from 16 to 24 registers, since the copies
 and the leaf buffers above them take about half of the clock network's
