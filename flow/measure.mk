@@ -136,6 +136,14 @@ measure-tile-views: $(foreach corner,$(MEASURE_CORNERS),measure-tile-views-$(cor
 .NOTPARALLEL: measure-tile-views
 
 # ----------------------------------------------------------------------------
+# Hold cells by the endpoints they serve (ports, scan inputs, registers)
+# ----------------------------------------------------------------------------
+.PHONY: puppi_tile-measure-hold puppi_top-measure-hold
+
+puppi_tile-measure-hold puppi_top-measure-hold: %-measure-hold:
+	$(call measure_run,$*_hold,ODB=build/$*/$(MEASURE_STAGE).odb $(call measure_openroad,measure_hold_cells))
+
+# ----------------------------------------------------------------------------
 # Every measurement
 # ----------------------------------------------------------------------------
 # One after another, so the thread limit holds, with a pass and fail count
