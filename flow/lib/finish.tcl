@@ -36,6 +36,21 @@ write_def $build_dir/6_final.def
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
 
+# A block's ECO may swap cells for faster flavours of the same footprint in
+# a session of its own, on the database written above. The swaps are made
+# here too, so that this session's report sees them.
+if {[info exists eco_swap_session] && $eco_swap_session} {
+  exec env BLOCK=$block ECO_SWAP=1 [info nameofexecutable] -exit -no_splash flow/$block/eco.tcl \
+    >@ stdout 2>@ stderr
+  set channel [open $build_dir/6_final_swaps.txt]
+  set swaps [split [string trim [read $channel]] \n]
+  close $channel
+  foreach swap $swaps {
+    replace_cell [get_cells [lindex $swap 0]] [lindex $swap 1]
+  }
+  puts "finish: [llength $swaps] cells swapped after the route"
+}
+
 # The port budgets take their reference register once the wires are known,
 # and the SDC's loads need the parasitics read again
 read_spef $build_dir/6_final.spef

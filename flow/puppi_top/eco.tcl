@@ -14,6 +14,14 @@ set eco_hold_target_ps  10
 set eco_corners         {SS FF}
 set eco_delay_cells     {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
+# After the final route, a third session gives the driver of every net with
+# a pin over eco_swap_limit_ps at SS or FF a faster flavour of the same
+# cell, until the net is under eco_swap_target_ps, as far as hold through it
+# allows. The flavours share footprint and pins, so no wire moves.
+set eco_swap_limit_ps   290
+set eco_swap_target_ps  280
+set eco_swap_session    1
+
 proc remove_buffer {name} {
   # remove_buffers with an empty or unmatched list strips every buffer
   if {[llength [get_cells -quiet $name]] != 1} {
@@ -103,6 +111,89 @@ proc larger_cells {master} {
   return $names
 }
 
+# Pins over the session's max transition at each corner, as name, net and
+# driving cell, for nets with one driver. Each corner's list is written to
+# STEM_CORNER.txt.
+proc slew_violators {corners stem} {
+  set lines {}
+  foreach corner $corners {
+    report_check_types -max_slew -violators -corner $corner > ${stem}_$corner.txt
+    set channel [open ${stem}_$corner.txt]
+    lappend lines {*}[split [read $channel] \n]
+    close $channel
+  }
+  set result {}
+  foreach line $lines {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      # A port's net carries the port's name
+      set net [get_nets $name]
+    } else {
+      set net [get_nets -of_objects $pin]
+    }
+    set driver {}
+    foreach object [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      if {[sta::object_type $object] eq "Pin"} {
+        lappend driver $object
+      }
+    }
+    if {[llength $driver] != 1} continue
+    lappend result [list $name [get_full_name $net] [get_full_name [$driver instance]]]
+  }
+  return $result
+}
+
+# Tries a driver's candidate cells in order, keeping the last one that
+# leaves hold through it at the target or at its present slack, whichever is
+# lower, and stopping once the net is under the slew target. Returns the
+# output pin, the master before and after, and the net's slew before and
+# after.
+proc resize_for_slew {cell candidates target} {
+  global eco_hold_target_ps
+  set output [cell_output $cell]
+  set net [get_nets -of_objects $output]
+  set before [net_slew $net]
+  set hold_floor [expr {min($eco_hold_target_ps, [worst_hold -through $output])}]
+  set master [get_property [get_cells $cell] ref_name]
+  set chosen $master
+  foreach candidate $candidates {
+    replace_cell [get_cells $cell] $candidate
+    if {[worst_hold -through $output] < $hold_floor} break
+    set chosen $candidate
+    if {[net_slew $net] <= $target} break
+  }
+  replace_cell [get_cells $cell] $chosen
+  list [get_full_name $output] $master $chosen $before [net_slew $net]
+}
+
+# The same cell in each faster flavour, fastest last
+proc faster_flavours {master} {
+  global dont_use_place
+  if {![regexp {^(.+)_ASAP7_75t_([A-Z]+)$} $master -> base flavour]} {
+    return {}
+  }
+  array set faster {R {L SL} L {SL} SL {}}
+  if {![info exists faster($flavour)]} {
+    return {}
+  }
+  set names {}
+  foreach candidate $faster($flavour) {
+    set name ${base}_ASAP7_75t_$candidate
+    if {[get_lib_cells -quiet */$name] eq ""} continue
+    set usable 1
+    foreach pattern $dont_use_place {
+      if {[string match $pattern $name]} {
+        set usable 0
+      }
+    }
+    if {$usable} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
 # The slowest edge on any cell pin of a net
 proc net_slew {net} {
   set worst 0
@@ -111,6 +202,61 @@ proc net_slew {net} {
     set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
   return $worst
+}
+
+# ============================================================================
+# Swap session, after the final route
+# ============================================================================
+# Reads the finish stage's database, written ahead of extraction, with the
+# finish stage's parasitics at SS and FF. The swaps are written into that
+# database, netlist and DEF, and listed for the finish session.
+if {[info exists ::env(ECO_SWAP)]} {
+  source [file join [file dirname [info script]] .. lib common.tcl]
+  suppress_message STA 1010
+  read_views $eco_corners
+  read_db $build_dir/6_final.odb.part
+  foreach corner $eco_corners {
+    read_spef -corner $corner $build_dir/6_final.spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $sdc_func
+  set_propagated_clock [all_clocks]
+
+  set_max_transition $eco_swap_limit_ps [current_design]
+  set drivers {}
+  foreach violator [slew_violators $eco_corners $report_dir/6_final_slew] {
+    set cell [lindex $violator 2]
+    if {$cell ni $drivers} {
+      lappend drivers $cell
+    }
+  }
+
+  set swaps {}
+  set report {}
+  foreach cell $drivers {
+    set candidates [faster_flavours [get_property [get_cells $cell] ref_name]]
+    lassign [resize_for_slew $cell $candidates $eco_swap_target_ps] output master chosen before after
+    if {$chosen ne $master} {
+      lappend swaps [list $cell $chosen]
+    }
+    lappend report [format "swap   %-60s %8.1f %8.1f  %s to %s" $output $before $after $master $chosen]
+  }
+
+  set channel [open $report_dir/6_final_swap.txt w]
+  puts $channel [format "%-6s %-60s %8s %8s" check driver before after]
+  puts $channel [join $report \n]
+  close $channel
+  puts [exec cat $report_dir/6_final_swap.txt]
+  set channel [open $build_dir/6_final_swaps.txt w]
+  puts $channel [join $swaps \n]
+  close $channel
+  if {[llength $swaps]} {
+    write_db $build_dir/6_final.odb.part
+    write_verilog $build_dir/6_final.v
+    write_def $build_dir/6_final.def
+  }
+  puts "eco swap: [llength $swaps] of [llength $drivers] drivers given a faster flavour"
+  exit
 }
 
 if {[info exists ::env(ECO_PLAN)]} {
@@ -203,37 +349,15 @@ if {[info exists ::env(ECO_PLAN)]} {
   # the final route moves slews: in run 39 a net under 288 ps in the plan
   # read 317.1 ps at sign-off.
   set_max_transition $eco_slew_target_ps [current_design]
-  set slew_lines {}
-  foreach corner $eco_corners {
-    report_check_types -max_slew -violators -corner $corner > $report_dir/6_eco_slew_$corner.txt
-    set channel [open $report_dir/6_eco_slew_$corner.txt]
-    lappend slew_lines {*}[split [read $channel] \n]
-    close $channel
-  }
   set slow_drivers {}
   set slow_nets {}
-  foreach line $slew_lines {
-    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      # A port's net carries the port's name
-      set net [get_nets $name]
-    } else {
-      set net [get_nets -of_objects $pin]
-    }
-    set driver {}
-    foreach object [get_pins -quiet -of_objects $net -filter "direction == output"] {
-      if {[sta::object_type $object] eq "Pin"} {
-        lappend driver $object
-      }
-    }
-    if {[llength $driver] != 1} continue
-    set cell [get_full_name [$driver instance]]
-    if {[get_full_name $net] ni $slow_nets} {
-      lappend slow_nets [get_full_name $net]
+  foreach violator [slew_violators $eco_corners $report_dir/6_eco_slew] {
+    lassign $violator name net cell
+    if {$net ni $slow_nets} {
+      lappend slow_nets $net
     }
     if {[llength [larger_cells [get_property [get_cells $cell] ref_name]]] == 0} {
-      lappend report [format "slew   %-60s %8.1f %8s  no larger cell" $name [net_slew $net] --]
+      lappend report [format "slew   %-60s %8.1f %8s  no larger cell" $name [net_slew [get_nets $net]] --]
       continue
     }
     if {$cell ni $slow_drivers} {
@@ -241,23 +365,12 @@ if {[info exists ::env(ECO_PLAN)]} {
     }
   }
   foreach cell $slow_drivers {
-    set output [cell_output $cell]
-    set net [get_nets -of_objects $output]
-    set before [net_slew $net]
-    set hold_floor [expr {min($eco_hold_target_ps, [worst_hold -through $output])}]
-    set master [get_property [get_cells $cell] ref_name]
-    set chosen $master
-    foreach size [larger_cells $master] {
-      replace_cell [get_cells $cell] $size
-      if {[worst_hold -through $output] < $hold_floor} break
-      set chosen $size
-      if {[net_slew $net] <= $eco_slew_target_ps} break
-    }
-    replace_cell [get_cells $cell] $chosen
+    set candidates [larger_cells [get_property [get_cells $cell] ref_name]]
+    lassign [resize_for_slew $cell $candidates $eco_slew_target_ps] output master chosen before after
     if {$chosen ne $master} {
       lappend edits [list replace_cell $cell $chosen]
     }
-    lappend report [format "slew   %-60s %8.1f %8.1f  %s" [get_full_name $output] $before [net_slew $net] $chosen]
+    lappend report [format "slew   %-60s %8.1f %8.1f  %s" $output $before $after $chosen]
   }
 
   # A net still slow at its driver's largest size is split: each half of its
