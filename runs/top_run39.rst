@@ -72,7 +72,7 @@ session with SS and FF loaded, sign-off's parasitics of run 39b and the
 flow's SDC listed the drivers of every net with a pin over 290 ps, and gave
 each the faster flavour of the same cell, with the same footprint and pins,
 where hold through it stayed at 10 ps or more. Three drivers changed:
-``_38903_`` INVx2 R to SL (342.8 to 258.0 ps in that session), ``_39203_``
+``_38903_`` INVx2 R to SL (342.8 to 258.0 ps at its farther tile pin in that session), ``_39203_``
 INVx2 R to L (293.9 to 247.4 ps) and ``wire7052`` BUFx16f R to SL (295.8 to
 293.4 ps, a net whose wire sets its edge). The masters were swapped on the
 routed database, which keeps every wire, and sign-off's timing checks on
@@ -85,10 +85,13 @@ it (``--only electrical,slack``) gave:
    figures: period_ns=0.943 setup_slack_ns=0.017816 hold_slack_ns=0.009303
 
 The worst slew is 293.4 ps, under the 305 ps target, and setup and hold
-equal run 39b's. The swap is not part of the flow: it was made by hand
-after the release build had started, and its GDS, DRC and LVS were not
-run. A flow stage for it must write the swap into the database from before
-extraction, since extraction drops the router's patches.
+equal run 39b's. The GDS, DRC and LVS of run 39c were not run. The finish
+stage now makes the same swap in a session of its own after the final
+route (``flow/puppi_top/eco.tcl``), on the database that it writes ahead of
+extraction, since extraction drops the router's patches. On run 39b's
+database that session chose the same three swaps and a fourth, the
+``scan_out[34]`` port's buffer, whose port reads 313.0 ps at SS with the
+SDC's load.
 
 Run 40a rebuilt run 39's tree and global route from its placement with
 the gate copies' groups raised from 16 to 24 registers, since the copies
