@@ -75,6 +75,7 @@ Run   Level       Stage        WNS (ps)   TNS (ps)  Hold    Overflow  DRC    Are
 39b   puppi_top   ECO route    +17.8 (6)  0         +9.3    0         0      5,404      `Run 39: the top on the gated tile with the trunk`_
 39c   puppi_top   swap after   +17.8 (6)  0         +9.3    --        --     5,404      `Run 39: the top on the gated tile with the trunk`_
                   route
+39d   puppi_top   finish       +17.8 (6)  0         +9.3    --        --     5,404      `Run 39: the top on the gated tile with the trunk`_
 40a   puppi_top   global       +0.7       0         --      0         --     5,324      `Run 39: the top on the gated tile with the trunk`_
                   route
 ====  ==========  ===========  =========  ========  ======  ========  =====  =========  ===========================

@@ -93,6 +93,13 @@ database that session chose the same three swaps and a fourth, the
 ``scan_out[34]`` port's buffer, whose port reads 313.0 ps at SS with the
 SDC's load.
 
+Run 39d is that finish stage, run by hand on run 39's routed database in
+33 minutes at 8 threads. Its ECO plan and edits equal run 39b's line for
+line, so the plan's shared slew code changed nothing. The swap session
+made the four swaps, the stream to GDS ran, and sign-off's timing checks
+gave the figures of run 39c (worst slew 293.4 ps at FF, setup +17.8 ps,
+hold +9.3 ps). Its DRC and LVS were not run.
+
 Run 40a rebuilt run 39's tree and global route from its placement with
 the gate copies' groups raised from 16 to 24 registers, since the copies
 and the leaf buffers above them take about half of the clock network's
