@@ -139,8 +139,16 @@ At SS ``u_input_writer.u_neu_write_gate.u_icg_clone8`` has its clock at
 at FF, as in the project's own shift session of the top alone in
 ``make handoff``. Sign-off's shift sessions list 7,650 and 84 registers and
 take the registers of mode ``func``, 12.9 ps later at SS (late arrival) and
-8.6 ps later at FF. Why the clock stops at the gates in the project's
-sessions was not found.
+8.6 ps later at FF.
+
+The clock stops at the gates because OpenSTA passes no rising edge
+through an integrated clock gate whose ``ENA`` or ``SE`` is held at 1, as
+the sign-off tool's notes on closing state for ASAP7. A three-cell netlist
+(an ICGx1 ahead of a DFFHQNx1, SS Liberty) confirmed it in OpenSTA: with
+``SE`` held at 1 the register's data input has no path, and with ``SE``
+free or held at 0 it is timed. Holding the gate's ``SE`` pin at 0 does not
+help once ``ENA`` is also constant at 1. Sign-off times these registers,
+so only the project's own shift sessions are affected.
 
 The table below compares the flat run in mode ``shift`` with sign-off, in
 ps, read as above.
@@ -175,5 +183,6 @@ reading them. The flat timing tables of ``make handoff`` now take the same
 reference, but they were not run again. The top's measured model is still
 measured with the flat mean's register.
 Mode ``shift`` matches sign-off in neither the reference nor the gated
-registers, as described above. TT was not run, because the flat run has
+registers, because of the clock gates' constant enables described above,
+and no workaround was made. TT was not run, because the flat run has
 SS and FF only.
