@@ -205,8 +205,9 @@ latency 28), and the top's bench passed in CI on the same RTL.
 with sign-off within 0.1 ps at SS and FF.
 
 (7) On the gated pair unit the tile's draw leaves survivors 7 and 23, both
-proved. Tile 101 and 109 and top 9 and 111 of release 1.0's draw rest on
-reasoning.
+proved, and the top's survivor on it (9 of release 1.0's draw) is proved
+by ``make prove-mutants``. Tile 101 and 109 and top 111 of release 1.0's
+draw rest on reasoning.
 
 (8) On run 34's databases the views give every register slack through the
 tile pins within 2.2 ps of the flat run at SS and FF. The top has not yet

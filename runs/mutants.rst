@@ -60,7 +60,7 @@ tile 102  control  ``chg_we[1]`` inverted in ``store_slot[4].write_word1``      
 tile 108  control  bit 0 of the constant inverted in ``chg_slot0 == 1``,        proved equivalent (12 s)
                    ``store_slot[1].write_word0``
 tile 109  control  ``chg_we[0]`` inverted in ``store_slot[2].write_word0``      open, equivalent by reasoning
-top 9     all      ``~charged_busy`` stuck at 1 in ``stat_idle``                open, equivalent by reasoning
+top 9     all      ``~charged_busy`` stuck at 1 in ``stat_idle``                proved equivalent (3 s)
 top 32    all      bit 1 of bound B[4] inverted (12 becomes 14) in              killed by ``pair_units``
                    ``u_tile_4``, lane 1, slot pair 4
 top 111   control  ``read`` stuck at 1 in ``read_last`` of the neutral feeder   open, proof undecided
@@ -203,12 +203,43 @@ reset. PDR proved 44 of its 48 assertions and left 4 undecided after 15
 minutes, so it is not committed, and the tile-level step from these rules
 to equal sums was not attempted.
 
-Survivors 9 and 111 keep the reasoning given above for the CI run. For 111
+Survivor 111 keeps the reasoning given above for the CI run. For 111
 the neutral feeder was compared with its mutant under SymbiYosys, with
 credits returned at most once for each read and outputs compared from
 reset. PDR ran 20 minutes without a result, 5 minutes more with helper
 invariants on the credits and the ``released`` flag, and ABC's ``dprove``
 ended UNDECIDED after 87 s. That attempt is not committed.
+
+Proof of the idle status
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Survivor 9 of release 1.0's draw, survivor 10 of the CI draw, is proved
+equivalent by ``make prove-mutants``. The miter (``tests/proofs/idle_status.sv``)
+keeps the input writer, the charged feeder and two neutral feeders, the
+design's and the mutant's, which take the same inputs and are compared on
+``stat_idle`` in every cycle. The APB block, the event buffer and the
+completion buffer are cut out, so the configuration, the buffer words and
+the credit returns are free inputs. Reset is held for the first two clock
+edges and is free after them. ABC's PDR proves the miter and 23 helper
+assertions in 3 s, and k-induction at depth 6 also passes.
+
+.. code-block:: text
+
+   PROVED top mutant 10: sby PASS, 3 s
+   FIGURE mutant_proofs_failed 0
+   prove-mutants PASS
+
+The proof does not rest on the reasoning given above for the CI run. It
+uses neither the credits nor the writer's stop: while ``charged_busy`` is
+high, a charged bank half is still full, or the neutral feeder is active,
+or its bank half is full, so ``stat_idle`` is low without the term. That
+reasoning itself was not proved. Neither feeder reads its own
+``stat_idle``, so the two tops keep one state while the two values agree,
+which covers ``STATUS.IDLE`` and the writes that are allowed only while
+idle. The proof holds in mode ``func`` (``test_se`` at 0), with the latch
+model of the clock gates. It was seen to fail on an edit that also drops
+``writer_stopped`` from the term (counterexample at step 7), and on a miter
+without its assertion.
 
 Draw of the gated pair unit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -240,7 +271,7 @@ that the CI draw gives it:
 Weaknesses
 ~~~~~~~~~~
 
-* Four survivors of release 1.0's draw (9, 101, 109, 111) rest on
+* Three survivors of release 1.0's draw (101, 109, 111) rest on
   reasoning alone.
 * The new case puts the bound rows B[0] .. B[7] on every pair unit; rows 8
   to 63 still reach one unit each, through the single case, so a changed

@@ -40,6 +40,22 @@ TILE_MUTANTS = {
 
 TILE_SOURCES = ["rtl/clock_gate.sv", "rtl/range_log2.sv", "rtl/pair_unit.sv"]
 
+# ----------------------------------------------------------------------------
+# Mutant of the top, as an edit of rtl/neutral_feeder.sv
+# ----------------------------------------------------------------------------
+# Survivor 10 of the CI draw is survivor 9 of release 1.0's draw. The edited
+# copy is renamed, so that idle_status.sv holds both feeders.
+
+IDLE_MUTANT = (10, "'~charged_busy' stuck at 1 in u_neutral_feeder.stat_idle",
+               "writer_stopped & ~active & ~charged_busy & (neu_bank_full",
+               "writer_stopped & ~active & 1'b1 & (neu_bank_full")
+
+FEEDER_MODULE = "module neutral_feeder ("
+MUTANT_MODULE = "module neutral_feeder_mutant ("
+
+IDLE_SOURCES = ["rtl/clock_gate.sv", "rtl/range_log2.sv", "rtl/input_writer.sv",
+                "rtl/charged_feeder.sv", "rtl/neutral_feeder.sv"]
+
 
 class ProofError(Exception):
     pass
@@ -54,6 +70,19 @@ def mutant_source(number, out):
     path = os.path.join(out, "puppi_tile.sv")
     with open(path, "w") as mutant:
         mutant.write(text.replace(original, replacement))
+    return path
+
+
+def feeder_mutant_source(out):
+    _, _, original, replacement = IDLE_MUTANT
+    with open(os.path.join(ROOT, "rtl", "neutral_feeder.sv")) as source:
+        text = source.read()
+    for line in (FEEDER_MODULE, original):
+        if text.count(line) != 1:
+            raise ProofError(f"'{line}' is not found once in rtl/neutral_feeder.sv")
+    path = os.path.join(out, "neutral_feeder_mutant.sv")
+    with open(path, "w") as mutant:
+        mutant.write(text.replace(FEEDER_MODULE, MUTANT_MODULE).replace(original, replacement))
     return path
 
 
@@ -129,6 +158,46 @@ def prove_load_bus(out):
     return "sby PASS", seconds
 
 
+def prove_top_mutant(out):
+    # The input writer's own protocol checks are left out, so that only the
+    # miter and its helper invariants are proved. The miter must be found
+    # by name, so that a proof with no miter fails.
+    number = IDLE_MUTANT[0]
+    folder = os.path.join(out, f"top_{number}")
+    os.makedirs(folder, exist_ok=True)
+    mutant = feeder_mutant_source(folder)
+    files = ([os.path.join(PROOFS, "idle_status.sv"), os.path.join(PROOFS, "icg_latch.v")]
+             + [os.path.join(ROOT, f) for f in IDLE_SOURCES] + [mutant])
+    names = " ".join(os.path.basename(f) for f in files)
+    script = os.path.join(folder, "idle_status.sby")
+    with open(script, "w") as sby:
+        sby.write("\n".join([
+            "[options]",
+            "mode prove",
+            "multiclock on",
+            "",
+            "[engines]",
+            "abc pdr",
+            "",
+            "[script]",
+            f"read_slang --top idle_status --ignore-timing {names}",
+            "hierarchy -check -top idle_status",
+            "chformal -remove t:$check a:src=*input_writer.sv* %i",
+            "prep -top idle_status",
+            "select -assert-count 1 idle_status/miter_idle",
+            "",
+            "[files]",
+        ] + files + [""]))
+    work = os.path.join(folder, "sby")
+    output = os.path.join(folder, "sby.out")
+    status, seconds = run_logged(["sby", "-f", "-d", work, script], output, folder)
+    status_path = os.path.join(work, "status")
+    verdict = open(status_path).read().split()[0] if os.path.exists(status_path) else "none"
+    if status != 0 or verdict != "PASS":
+        raise ProofError(f"sby ends with {verdict}; see {output}")
+    return "sby PASS", seconds
+
+
 def main():
     parser = argparse.ArgumentParser(description="Prove mutants equivalent to the design")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "proofs"))
@@ -140,6 +209,7 @@ def main():
     proofs = [(f"tile mutant {n}", lambda n=n: prove_tile_mutant(n, out))
               for n in (arguments.mutant or sorted(TILE_MUTANTS))]
     if not arguments.mutant:
+        proofs.append((f"top mutant {IDLE_MUTANT[0]}", lambda: prove_top_mutant(out)))
         proofs.append(("load bus rules of the top", lambda: prove_load_bus(out)))
 
     failures = 0
