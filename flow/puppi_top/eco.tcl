@@ -167,6 +167,38 @@ proc resize_for_slew {cell candidates target} {
   list [get_full_name $output] $master $chosen $before [net_slew $net]
 }
 
+# Nets from the clock ports through buffers, inverters, delay cells and
+# clock gates, down to the registers' and macros' clock pins
+proc clock_network_nets {} {
+  set block [ord::get_db_block]
+  set front {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "eco: clock [get_name $clock] has no port net"
+      }
+      lappend front [$bterm getNet]
+    }
+  }
+  array set seen {}
+  while {[llength $front]} {
+    set front [lassign $front net]
+    if {[info exists seen([$net getName])]} continue
+    set seen([$net getName]) 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB|ICG)} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend front [$output getNet]
+        }
+      }
+    }
+  }
+  array names seen
+}
+
 # The same cell in each faster flavour, fastest last
 proc faster_flavours {master} {
   global dont_use_place
@@ -544,14 +576,21 @@ if {[llength $edits]} {
   # The detailed router, run on the routed nets around the edits, stopped on
   # pins of untouched nets that the old wires left without an access point
   # (DRT-1231), and once past them kept 377 markers through 60 rounds. Every
-  # signal net is routed again on the global route's guides instead.
+  # signal net is routed again on the global route's guides instead. The
+  # clock nets keep their wires: routed again in the first release 1.1
+  # build, a trunk net moved a port register's clock 27 ps earlier, and its
+  # input path missed setup by 16.7 ps at sign-off.
+  array set clock_net {}
+  foreach name [clock_network_nets] {
+    set clock_net($name) 1
+  }
   set rerouted 0
   foreach net [$block_db getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [info exists clock_net([$net getName])]} continue
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
-  puts "eco: $rerouted nets to route again"
+  puts "eco: $rerouted nets to route again, [array size clock_net] clock nets kept"
   global_route -end_incremental
 
   # ----------------------------------------------------------------------------
