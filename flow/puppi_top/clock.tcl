@@ -12,12 +12,15 @@ set clock_gate_cell    ICGx5_ASAP7_75t_SL
 set hold_margin_ps     10
 
 # The top's gates drive up to 456 registers spread along the spine, too
-# many for one gate as a leaf. Each is cloned to groups of at most 24
+# many for one gate as a leaf. Each is cloned to groups of at most 20
 # registers, and the copies are the tree's sinks. Groups of 16 took 719
-# gate cells and their leaf buffers 5.1 mW of clock power in run 39; groups
-# of 24 took 601 and 4.65 mW at global route (run 40a).
+# gate cells and their leaf buffers 5.1 mW of clock power in run 39. Groups
+# of 24 took 601 and 4.65 mW at global route (run 40a), but an ICGx5 with
+# 23 registers left 64.7 ps of clock slew at TT, over the 60 ps limit, in
+# the first release 1.1 build. With 20, the copies' worst slew at the tree
+# stage fell from 65.0 to 49.7 ps at SS.
 set gates_as_leaves    0
-set clock_gate_fanout  24
+set clock_gate_fanout  20
 
 # A leaf net, below a gate copy or a leaf buffer, spans at most 40 um of
 # half-perimeter. Wider ones left up to 190 ps of clock slew at TT.
