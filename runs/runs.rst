@@ -78,6 +78,8 @@ Run   Level       Stage        WNS (ps)   TNS (ps)  Hold    Overflow  DRC    Are
 39d   puppi_top   finish       +17.8 (6)  0         +9.3    --        --     5,404      `Run 39: the top on the gated tile with the trunk`_
 40a   puppi_top   global       +0.7       0         --      0         --     5,324      `Run 39: the top on the gated tile with the trunk`_
                   route
+41    puppi_tile  sign-off     +38.1      0         +5.8    --        0      2,970      `Runs 41 and 42: clean builds of release 1.1`_
+41    puppi_top   sign-off     -16.7 (6)  --        --      0         0      5,337      `Runs 41 and 42: clean builds of release 1.1`_
 ====  ==========  ===========  =========  ========  ======  ========  =====  =========  ===========================
 
 (1) Unplaced estimate with ideal wires and RVT cells only.
@@ -117,3 +119,4 @@ Records
 .. include:: top_trunk.rst
 .. include:: top_run39.rst
 .. include:: mutants.rst
+.. include:: release_1_1.rst

@@ -1,0 +1,50 @@
+Runs 41 and 42: clean builds of release 1.1
+-------------------------------------------
+
+Both runs are ``make signoff`` in a fresh clone with an empty ``build/``
+folder, at 8 threads for every flow stage, as for release 1.0.
+
+Run 41: the first build
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 41 built commit ``639679d``: the gated tile, its new views, the trunk,
+gate copies of at most 24 registers, and the ECO's flavour swap after the
+final route. The tile is run 36c's again (setup +38.1 ps, hold +5.8 ps,
+5.4615 mW at sign-off), and the tile's sign-off passed all 27 checks. The
+top's sign-off failed two checks and was stopped before its end:
+
+.. code-block:: text
+
+   FAIL  slack    35 of 36 items passed
+         fail setup/func/SS: -0.016672 ns (at least 0), rgn_neu_last to rgn_neu_ready_reg/D;
+              1 of 17882 endpoints miss
+   FAIL  clocks   14 of 16 items passed
+         fail slew/func/TT: 64.698 ps (at most 60), u_completion_buffer.g_entry[30].fields[4]_reg/CLK;
+              16 of 7734 pins over
+
+The setup miss came from the ECO. Its plan saw the input path at +3 ps or
+more after it put an HB2 delay cell ahead of ``rgn_neu_ready_reg/D`` for
+hold (0.5 to 15.4 ps at FF). The ECO then routed every net again, the
+clock nets too, and the trunk net ``clktrunk_clk_trunk_2_0`` came out
+faster: the register's clock arrived at 324.8 ps at SS in place of 351.6 ps
+(the flow's SS session on the routed and on the final database), so the
+path lost 27 ps. The ECO now keeps the wires of every net of the clock
+network, from the clock ports through buffers, delay cells and clock gates
+to the registers' and macros' clock pins.
+
+The clock slew came from the gate copies. The gate of
+``u_completion_buffer.g_entry[30]`` drives 23 registers over 16.5 by
+19.7 um from an ICGx5 and gave 80.5 ps at SS. The tree stage was run again
+from run 41's placement with groups of at most 18 and 20 registers. With
+20, the worst slew at a gate copy's register fell from 65.0 to 49.7 ps at
+SS with estimated wires, and the worst of all clock pins (56.7 ps, at a
+register leaf of the reset tree) stayed as it was. The top now clones its
+gates to groups of at most 20.
+
+Sign-off's power check had passed when the run was stopped. Split by
+``make puppi_top-measure-power``'s script, the engine took 120.23 mW, and
+the top's own cells 16.68 mW, of which the clock gates 2.04 mW and the
+clock tree 2.57 mW. The mutants check of that run ended in an error after
+the clone's folder was renamed while it ran, and one file that it wrote
+(``mutants.traceback``) was removed from the next build's folder before
+that build started its sign-off.
