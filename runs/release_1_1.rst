@@ -41,6 +41,15 @@ SS with estimated wires, and the worst of all clock pins (56.7 ps, at a
 register leaf of the reset tree) stayed as it was. The top now clones its
 gates to groups of at most 20.
 
+Run 41b repeated run 41's finish stage by hand on its routed database with
+the clock nets' wires kept (833 nets kept, 31,249 routed again, no router
+violation left). Sign-off's timing and clock checks on it
+(``--only electrical,slack,clocks``) gave setup +2.9 ps and hold +9.5 ps;
+the port path of ``rgn_neu_ready_reg`` passes, but at less than the 5 ps
+that the release aims at, because the ECO's delay cell for hold at that
+register stays. The clock slew at TT still failed (66.5 ps, 11 pins), as
+expected with groups of 24.
+
 Sign-off's power check had passed when the run was stopped. Split by
 ``make puppi_top-measure-power``'s script, the engine took 120.23 mW, and
 the top's own cells 16.68 mW, of which the clock gates 2.04 mW and the
