@@ -556,11 +556,21 @@ if {[llength $edits]} {
     }
   }
 
-  # Only new and resized cells move
+  # Only new and resized cells move. They are matched as database objects,
+  # since the database escapes the brackets of a bus register's name: a
+  # resized apb_prdata[28]_reg stayed locked by its name in the second
+  # release 1.1 build and overlapped its neighbour by a site.
   set block_db [ord::get_db_block]
+  set moved_insts {}
+  array set is_moved {}
+  foreach name $moved {
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    lappend moved_insts $inst
+    set is_moved($inst) 1
+  }
   set locked {}
   foreach inst [$block_db getInsts] {
-    if {[$inst getName] in $moved || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[info exists is_moved($inst)] || [$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -580,9 +590,17 @@ if {[llength $edits]} {
   # clock nets keep their wires: routed again in the first release 1.1
   # build, a trunk net moved a port register's clock 27 ps earlier, and its
   # input path missed setup by 16.7 ps at sign-off.
+  # A clock net that reaches a moved cell is routed again
   array set clock_net {}
   foreach name [clock_network_nets] {
     set clock_net($name) 1
+  }
+  foreach inst $moved_insts {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        unset -nocomplain clock_net([[$iterm getNet] getName])
+      }
+    }
   }
   set rerouted 0
   foreach net [$block_db getNets] {
