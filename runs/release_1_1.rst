@@ -57,3 +57,34 @@ clock tree 2.57 mW. The mutants check of that run ended in an error after
 the clone's folder was renamed while it ran, and one file that it wrote
 (``mutants.traceback``) was removed from the next build's folder before
 that build started its sign-off.
+
+Run 42: the release build
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 42 is ``make signoff`` in a fresh clone of commit ``ca7b3a0`` with an
+empty ``build/`` folder, which adds the kept clock wires and the gate
+copies of at most 20 registers to run 41. The tile's stages and views, and
+the top's stages up to detailed routing, ran to the end. The top's finish
+stage stopped in the ECO's placement check:
+
+.. code-block:: text
+
+   clkbuf_2_2__f_pclk_regs (BUFx12_ASAP7_75t_L) overlaps apb_prdata\[28\]_reg (SDFHx3_ASAP7_75t_R)
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The ECO had sized ``apb_prdata[28]_reg`` up for slew, and locked every
+cell that it did not list as moved, by name. The database escapes the
+brackets of a bus register's name, so the resized register was locked in
+place and its wider cell overlapped the clock buffer beside it by one site.
+The ECO now matches its moved cells as database objects, and routes again
+any clock net that reaches a moved cell. On run 42's routed database the
+placement check of the changed ECO passed (a session that repeats the
+finish stage's edits and placement).
+
+The fix was committed as ``e47389c``, which changes ``flow/puppi_top/eco.tcl``
+alone, and ``make signoff`` was run again in the same clone at that commit.
+Its stage stamps redid the top's finish stage only, since the inputs of
+every other stage were unchanged, and then every sign-off run and own check
+of ``make signoff`` ran in full. Run 42 is therefore not one uninterrupted
+clean build: the finish stage's database comes from the second invocation.
+A ``make signoff`` of the release commit from an empty folder was not run.
