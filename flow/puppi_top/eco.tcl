@@ -453,41 +453,61 @@ if {[info exists ::env(ECO_PLAN)]} {
   # --------------------------------------------------------------------------
   # The target is twice the margin that run 33 showed too small: the full
   # route after the edits took 5.5 ps off a path that the plan saw at 5.3 ps
-  set hold_ends {}
-  foreach corner $eco_corners {
-    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
-                    -endpoint_path_count 1 -slack_max $eco_hold_target_ps] {
-      set pin [get_property $path endpoint]
-      if {[get_property $pin is_port]} continue
-      set name [get_full_name $pin]
-      if {$name ni $hold_ends} {
-        lappend hold_ends $name
-      }
-    }
-  }
+  # A delay cell ahead of one load of a net unloads the net and speeds its
+  # other loads: in the second release 1.1 build, the cell at one SRAM's
+  # wd_in[63] took another's below zero. The misses are found again after
+  # each round, and a cell that this plan added is made larger.
   # insert_buffer without a name for the new cell crashes
   set added 0
-  foreach endpoint [lsort $hold_ends] {
-    set before [worst_hold -to $endpoint]
-    insert_buffer -buffer_cell [lindex $eco_delay_cells 0] -load_pins [get_pins $endpoint] \
-      -buffer_name eco_hold_$added -net_name eco_hold_net_$added
-    set buffer [delay_cell_at $endpoint]
-
-    # The next larger cell while hold misses, as long as setup stays met
-    foreach size [lrange $eco_delay_cells 1 end] {
-      if {[worst_hold -to $endpoint] >= $eco_hold_target_ps} break
-      set previous [get_property $buffer ref_name]
-      replace_cell $buffer $size
-      if {[path_slack max SS -to $endpoint] < $eco_setup_target_ps} {
-        replace_cell $buffer $previous
-        break
+  array set inserted {}
+  for {set round 1} {$round <= 3} {incr round} {
+    set hold_ends {}
+    foreach corner $eco_corners {
+      foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max $eco_hold_target_ps] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin is_port]} continue
+        set name [get_full_name $pin]
+        if {$name ni $hold_ends} {
+          lappend hold_ends $name
+        }
       }
     }
-    set size [get_property $buffer ref_name]
-    lappend edits [list insert_delay $endpoint $size $added]
-    incr added
-    set after [worst_hold -to $endpoint]
-    lappend report [format "hold   %-60s %8.1f %8.1f  %s" $endpoint $before $after $size]
+    if {![llength $hold_ends]} break
+
+    foreach endpoint [lsort $hold_ends] {
+      set before [worst_hold -to $endpoint]
+      if {[info exists inserted($endpoint)]} {
+        set buffer [delay_cell_at $endpoint]
+        set sizes [lrange $eco_delay_cells [expr {[lsearch $eco_delay_cells [get_property $buffer ref_name]] + 1}] end]
+      } else {
+        insert_buffer -buffer_cell [lindex $eco_delay_cells 0] -load_pins [get_pins $endpoint] \
+          -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+        set buffer [delay_cell_at $endpoint]
+        set sizes [lrange $eco_delay_cells 1 end]
+      }
+
+      # The next larger cell while hold misses, as long as setup stays met
+      foreach size $sizes {
+        if {[worst_hold -to $endpoint] >= $eco_hold_target_ps} break
+        set previous [get_property $buffer ref_name]
+        replace_cell $buffer $size
+        if {[path_slack max SS -to $endpoint] < $eco_setup_target_ps} {
+          replace_cell $buffer $previous
+          break
+        }
+      }
+      set size [get_property $buffer ref_name]
+      if {[info exists inserted($endpoint)]} {
+        lset edits $inserted($endpoint) 2 $size
+      } else {
+        set inserted($endpoint) [llength $edits]
+        lappend edits [list insert_delay $endpoint $size $added]
+        incr added
+      }
+      set after [worst_hold -to $endpoint]
+      lappend report [format "hold   %-60s %8.1f %8.1f  %s  round %d" $endpoint $before $after $size $round]
+    }
   }
 
   set channel [open $build_dir/6_eco_edits.txt w]
