@@ -84,7 +84,26 @@ finish stage's edits and placement).
 The fix was committed as ``e47389c``, which changes ``flow/puppi_top/eco.tcl``
 alone, and ``make signoff`` was run again in the same clone at that commit.
 Its stage stamps redid the top's finish stage only, since the inputs of
-every other stage were unchanged, and then every sign-off run and own check
-of ``make signoff`` ran in full. Run 42 is therefore not one uninterrupted
-clean build: the finish stage's database comes from the second invocation.
-A ``make signoff`` of the release commit from an empty folder was not run.
+every other stage were unchanged. The tile's sign-off passed again, and
+the top's failed one check of 36 items at FF, in both modes:
+
+.. code-block:: text
+
+   FAIL  slack   34 of 36 items passed
+         fail hold/func/FF: -0.002497 ns (at least 0), u_input_writer.neu_wr_word1[63]_reg/QN to
+              u_event_buffer.u_neutral_lane1_bank_b.u_macro/wd_in[63]; 2 of 17874 endpoints miss
+
+The register's output buffer ``place4972`` drives ``wd_in[63]`` of both
+SRAMs of the bank pair. The ECO put an HB1 ahead of bank A's pin (7.8 to
+24.5 ps in its plan), which took that pin's load off the net, and bank B's
+pin, not in the plan's list, came out at -2.5 ps after the route. The plan
+now repairs hold in up to three rounds, finding the misses again after
+each round and enlarging its own delay cells where they are still short
+(``927f135``). That run was stopped, and ``make signoff`` was run once more
+in the same clone at ``927f135``, again redoing the top's finish stage
+only.
+
+Run 42 is therefore not one uninterrupted clean build: its databases come
+from one clean clone and folder, with the top's finish stage made in the
+third invocation. A ``make signoff`` of the release commit from an empty
+folder was not run.
