@@ -107,3 +107,56 @@ Run 42 is therefore not one uninterrupted clean build: its databases come
 from one clean clone and folder, with the top's finish stage made in the
 third invocation. A ``make signoff`` of the release commit from an empty
 folder was not run.
+
+Both levels gave SIGNOFF PASS on run 42's databases, with the tile
+unchanged from run 36c:
+
+.. code-block:: text
+
+   SIGNOFF PASS puppi_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS puppi_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   puppi_top figures: synth_cells=27275 cell_area_um2=5364.4 wire_length_um=5.0933e+05 power_mw=120.34
+                      setup_slack_ns=0.006078 hold_slack_ns=0.009071
+
+The table below sets run 42 against run 34 (release 1.0) and the targets
+of the recovery. Sign-off gives the slacks, power, slews, IR drop, mean
+arrival and cell counts. Hold cells are counted by
+``make puppi_*-measure-hold`` on the final databases.
+
+=====================================  ==========  ===========  ===========
+Figure                                 Target      Run 34       Run 42
+=====================================  ==========  ===========  ===========
+Engine power, sign-off (mW)            <= 162      170.24       120.34
+Tile power, sign-off (mW)              <= 10.6     11.465       5.461
+Worst setup, top, SS (ps)              >= +5       +15.7        +6.1
+Worst hold, top, FF (ps)               >= +3       +8.5         +9.1
+Worst setup, tile, SS (ps)             >= +5       +24.4        +38.1
+Worst hold, tile, FF (ps)              >= +3       +7.8         +5.8
+Worst slew, top, SS and FF (ps)        <= 305      319.1        270.4
+Worst slew, tile, SS and FF (ps)       <= 305      --           305.9
+Mean clock arrival, top, SS (ps)       <= 350      455.2        309.8
+Mean clock arrival, top, FF (ps)       --          268.2        205.0
+Top's own cells, routed                <= 31,500   33,115       31,248
+Hold cells, top                        --          2,266        1,478
+(ports, scan inputs, registers)                    348, 1,348,  261, 653,
+                                                   570          564
+Hold cells, tile                       --          513          364
+(ports, scan inputs, registers)                    184, 251,    233, 4,
+                                                   78           127
+Static IR drop, top (%)                <= 2.0      1.77         1.75
+Clock slew at TT, top (ps)             <= 60       44.8         43.9
+Port-register skew, top (ps)           <= 47.15    32.4         45.0
+SLVT share, top (%)                    <= 35       9.35         9.66
+=====================================  ==========  ===========  ===========
+
+The tile's worst slew, 305.9 ps at SS on ``store_slot[4].shadow_word[19]_reg/SI``,
+is 0.9 ps over the 305 ps target and under sign-off's 320 ps. The tile has
+no ECO, so the swap after the final route does not reach it, and its
+restitched scan chains lengthened that net. The mutants checks printed
+tile survivors 7 and 23 and top survivor 10, which ``make prove-mutants``
+proves equivalent.
+
+Not yet run on run 42 when this record was written: the release sign-off
+(``--release``) on either level, and the project's own checks that
+``make signoff`` runs after sign-off (flat timing, the tile views'
+comparison, power split, four-state and scan shift).
