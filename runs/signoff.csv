@@ -4,33 +4,33 @@ puppi_tile,bench_latency_cycles,28
 puppi_tile,bench_region_cycles,24
 puppi_tile,bench_traffic_end_ns,58981.9
 puppi_tile,bench_traffic_start_ns,56629.5
-puppi_tile,cell_area_um2,2900.27
+puppi_tile,cell_area_um2,2970.35
 puppi_tile,core_area_um2,5329.98
 puppi_tile,die_area_um2,5668.7
 puppi_tile,excepted_endpoints,0
 puppi_tile,exceptions,4
-puppi_tile,hold_slack_ns,0.007805
+puppi_tile,hold_slack_ns,0.005773
 puppi_tile,period_ns,0.943
-puppi_tile,power_mw,11.4647
-puppi_tile,setup_slack_ns,0.024416
-puppi_tile,synth_cells,21296
-puppi_tile,timed_endpoints,11024
-puppi_tile,wire_length_um,88176.4
+puppi_tile,power_mw,5.46146
+puppi_tile,setup_slack_ns,0.038089
+puppi_tile,synth_cells,21878
+puppi_tile,timed_endpoints,11192
+puppi_tile,wire_length_um,102757
 puppi_top,bench_cycles,2494
 puppi_top,bench_latency_cycles,28
 puppi_top,bench_region_cycles,24
 puppi_top,bench_traffic_end_ns,58981.9
 puppi_top,bench_traffic_start_ns,56629.5
-puppi_top,cell_area_um2,5540.92
+puppi_top,cell_area_um2,5364.38
 puppi_top,core_area_um2,81731.9
 puppi_top,die_area_um2,84576.3
 puppi_top,excepted_endpoints,424
 puppi_top,exceptions,16
-puppi_top,hold_slack_ns,0.008463
+puppi_top,hold_slack_ns,0.009071
 puppi_top,max_delays_ns,0.943
 puppi_top,period_ns,0.943
-puppi_top,power_mw,170.238
-puppi_top,setup_slack_ns,0.015657
+puppi_top,power_mw,120.335
+puppi_top,setup_slack_ns,0.006078
 puppi_top,synth_cells,27275
-puppi_top,timed_endpoints,36398
-puppi_top,wire_length_um,519131
+puppi_top,timed_endpoints,36248
+puppi_top,wire_length_um,509332

@@ -23,59 +23,65 @@ documents, records and the hand-off scripts. On run 34's databases at
 `af65b4a`, `signoff run --release` gave SIGNOFF PASS on both levels and
 `make handoff` passed all 34 steps (run 35, `runs/release.rst`).
 
-The commits after release 1.0 on this branch work toward release 1.1, a
-power and area recovery that keeps the function, the cycle counts and the
-margins. They are not signed off yet: no clean build has been made of
-them. The pair units' distance and antilog stages are clock-gated, which
-brought a trial tile to 5.46 mW at sign-off's power check against 11.465 mW
-(run 36c, `runs/tile_power.rst`), and the top has a clock trunk along the
-spine (runs 37a to 38b, `runs/top_trunk.rst`). Run 39 built the top on them
-in a working build: the engine reads 120.71 mW against 170.24 mW, the mean
-clock arrival at the top's registers 294.8 ps at SS against 455.2 ps, and
-sign-off passed every check but the levels and record checks, which need a
-clean build's own tile run (`runs/top_run39.rst`). The tile's timing views
-now carry early and late arcs with derated checks and agree with the flat
-run within 2.2 ps (`runs/tile_views.rst`), but run 39 was built before
-them. The power split by kind and unit is in `runs/power.rst`, and the flat
-run now counts the port budgets from sign-off's reference register
-(`runs/flat_reference.rst`). The table below holds release 1.0's figures.
+Release 1.1, a power and area recovery that keeps the function, the cycle
+counts and the margins, is not made yet. Its candidate is run 42, built at
+commit `927f135` in a fresh clone with an empty `build/` folder
+(`runs/release_1_1.rst`). The top's finish stage stopped twice in that
+build, on an ECO placement overlap and on an SRAM input's hold at FF; each
+was fixed in `flow/puppi_top/eco.tcl`, and `make signoff` was run again in
+the same clone, which redid that stage only. So run 42 is not one
+uninterrupted clean build, and no `signoff run --release` or
+`make handoff` has been run on it for a release. On run 42's databases, `signoff run` gave SIGNOFF PASS for both levels, and the table below gives its figures beside release 1.0's.
+
+The pair units' distance and antilog stages are clock-gated, which brings
+the tile from 11.465 mW to 5.46 mW at sign-off's power check (runs 36a to
+36c, `runs/tile_power.rst`). The top has a clock trunk along the spine
+with gate copies of at most 20 registers (runs 37a to 41, `runs/top_trunk.rst`
+and `runs/top_run39.rst`). The tile's timing views carry early and late
+arcs with derated checks (`runs/tile_views.rst`). The ECO swaps a slow
+net's driver for a faster flavour after its final route, keeps the clock
+network's wires, and repairs hold in rounds. The power split by kind and
+unit is in `runs/power.rst`, and the flat run counts the port budgets from
+sign-off's reference register (`runs/flat_reference.rst`).
 
 Nothing is open in `signoff/pending`. The limits that the chip team must
-know (typical-only SRAM models, DRC on part of the die, the tile views'
-nominal arcs and others) are listed in the integration notes. The table
-gives each target of the specification against run 34's figure. RTL is frozen at `dddd159`; the changes since,
-with their reasons, are listed in the specification's "RTL freeze".
+know (typical-only SRAM models, DRC on part of the die and others) are
+listed in the integration notes, which still give release 1.0's figures.
+The table gives each target of the specification against release 1.0
+(run 34) and the release 1.1 candidate (run 42). A dash means that the
+figure was not read for that run. RTL is frozen at `dddd159`; the changes
+since, with their reasons, are listed in the specification's "RTL freeze".
 
-| Target (specification) | Required | Measured, run 34 |
-|---|---|---|
-| Sign-off, tile (`signoff run`) | SIGNOFF PASS | **PASS**, 27 checks |
-| Sign-off, top (`signoff run`) | SIGNOFF PASS | **PASS**, 29 checks |
-| Core clock at SS | 943 ps | tile +24.4 ps; top +15.7 ps (sign-off) |
-| Hold at FF | >= 0 | tile +7.8 ps; top +8.5 ps at FF, +13.6 ps at SS (sign-off) |
-| Throughput, full-rate workload | 24 cycles per region | 24.00 (sign-off bench) |
-| Latency, buffer read to output | <= 34 cycles | 28 (sign-off bench) |
-| Tile cells (C = 6) | about 26,000, planned 21,300 | 21,296 synthesized, 21,309 routed |
-| Top's own cells | about 16,000, planned 27,000 | 27,275 synthesized, 33,115 routed; sign-off's size check counts 25,638 logic cells against 48,000 |
-| Tile utilization | 54% | 54.41% (`make measure`) |
-| Tile outline | 2:1, frozen | 104.976 x 54.000 um |
-| Channels between tiles | <= 10 um | 5.424 um (`make measure`) |
-| Tile routing layers | M1 to M6 | M1 to M6, 0 DRC markers beyond stock rules |
-| Top routing layers | M1 to M7, M8 and M9 power | M2 to M7 signals, 0 router markers, 0 DRC markers beyond stock rules |
-| SLVT share | <= 35% per level | tile 17.77%, top 9.35% (`make measure`) |
-| Top global-route overflow | 0 | 0 |
-| Static IR drop | 1% tile, 2% top | tile 0.28%; top VDD 1.77%, VSS 1.30% |
-| Slew at SS | <= 320 ps | top 319.1 ps at `place4794/A`, whose driver has no larger cell |
-| Clock skew, insertion | -- | tile 37.8 ps; top 76.1 ps skew, 455.2 ps mean arrival, port-register skew 32.4 ps (sign-off); sinks 336 to 520 ps at SS (`make measure`) |
-| Four-state simulation | no control output unknown | PASS, RTL and netlist |
-| Scan shift | every chain | tile 4 chains, PASS; top 36 chains (32 tile chains of 680 and 681 flops, 3 of 2,550 and one of 84), PASS |
-| Flat timing across the hierarchy | met at SS and FF | setup +6.6 ps SS, +234.5 ps FF; hold +13.6 ps SS, +4.5 ps FF (`make measure`) |
-| Power, sustained workload | -- | 170.24 mW at TT, an estimate (typical-only SRAM models) |
-| Top model against the flat run | within 5 ps | 0.1 ps at SS and at FF, 1,980 port slacks each (`make handoff`, run 35) |
+| Target (specification) | Required | Release 1.0, run 34 | Release 1.1 candidate, run 42 |
+|---|---|---|---|
+| Sign-off, tile (`signoff run`) | SIGNOFF PASS | **PASS**, 27 checks | **PASS**, 27 checks |
+| Sign-off, top (`signoff run`) | SIGNOFF PASS | **PASS**, 29 checks | **PASS**, 29 checks |
+| Core clock at SS | 943 ps | tile +24.4 ps; top +15.7 ps (sign-off) | tile +38.1 ps; top +6.1 ps (sign-off) |
+| Hold at FF | >= 0 | tile +7.8 ps; top +8.5 ps at FF, +13.6 ps at SS (sign-off) | tile +5.8 ps; top +9.1 ps at FF, +24.2 ps at SS (sign-off) |
+| Throughput, full-rate workload | 24 cycles per region | 24.00 (sign-off bench) | 24.00 (sign-off bench) |
+| Latency, buffer read to output | <= 34 cycles | 28 (sign-off bench) | 28 (sign-off bench) |
+| Tile cells (C = 6) | about 26,000, planned 21,300 | 21,296 synthesized, 21,309 routed | 21,878 synthesized, 21,719 routed |
+| Top's own cells | about 16,000, planned 27,000 | 27,275 synthesized, 33,115 routed; sign-off's size check counts 25,638 logic cells against 48,000 | 27,275 synthesized, 31,248 routed; sign-off's size check counts 25,638 logic cells against 48,000 |
+| Tile utilization | 54% | 54.41% (`make measure`) | 55.73% (`make measure`) |
+| Tile outline | 2:1, frozen | 104.976 x 54.000 um | 104.976 x 54.000 um |
+| Channels between tiles | <= 10 um | 5.424 um (`make measure`) | 5.424 um (`make measure`) |
+| Tile routing layers | M1 to M6 | M1 to M6, 0 DRC markers beyond stock rules | M1 to M6, 0 DRC markers beyond stock rules |
+| Top routing layers | M1 to M7, M8 and M9 power | M2 to M7 signals, 0 router markers, 0 DRC markers beyond stock rules | M2 to M7 signals, 0 router markers, 0 DRC markers beyond stock rules |
+| SLVT share | <= 35% per level | tile 17.77%, top 9.35% (`make measure`) | tile 14.47%, top 9.66% (`make measure`) |
+| Top global-route overflow | 0 | 0 | 0 |
+| Static IR drop | 1% tile, 2% top | tile 0.28%; top VDD 1.77%, VSS 1.30% | tile 0.34%; top VDD 1.75%, VSS 1.14% |
+| Slew at SS | <= 320 ps | top 319.1 ps at `place4794/A`, whose driver has no larger cell | top 270.4 ps at `input432/A`; tile 305.9 ps at `store_slot[4].shadow_word[19]_reg/SI` |
+| Clock skew, insertion | -- | tile 37.8 ps; top 76.1 ps skew, 455.2 ps mean arrival, port-register skew 32.4 ps (sign-off); sinks 336 to 520 ps at SS (`make measure`) | tile 39.6 ps; top 71.6 ps skew, 309.8 ps mean arrival, port-register skew 45.0 ps (sign-off) |
+| Four-state simulation | no control output unknown | PASS, RTL and netlist | -- |
+| Scan shift | every chain | tile 4 chains, PASS; top 36 chains (32 tile chains of 680 and 681 flops, 3 of 2,550 and one of 84), PASS | -- |
+| Flat timing across the hierarchy | met at SS and FF | setup +6.6 ps SS, +234.5 ps FF; hold +13.6 ps SS, +4.5 ps FF (`make measure`) | -- |
+| Power, sustained workload | -- | 170.24 mW at TT, an estimate (typical-only SRAM models) | 120.34 mW at TT, an estimate (typical-only SRAM models) |
+| Top model against the flat run | within 5 ps | 0.1 ps at SS and at FF, 1,980 port slacks each (`make handoff`, run 35) | -- |
 
 Runs are described in `runs/runs.rst`. Run 33, the first clean build, failed
 the top's sign-off on one slew and one hold path; the ECO stage was changed
 at both causes for run 34 (`runs/clean_build.rst`). `runs/signoff.csv`
-holds the figures of run 34's sign-off runs.
+holds the figures of run 42's sign-off runs.
 
 ## Hand-off
 
