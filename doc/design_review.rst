@@ -160,14 +160,14 @@ D1     Removing one of the tile's 11 stages keeps   serious   No change moves a 
 D2     The power workload and its window stood in   serious   The workload and window stand in both locked    ``signoff lock``; configuration check  pass
        the unlocked configurations, so a later                limits files; the configurations keep no copy
        window end lowered ``power_mw``
-D3     The top's tree aims each tile pin by the     serious   Baseline, then the tile's power and views,      run order in the run table             open
+D3     The top's tree aims each tile pin by the     serious   Baseline, then the tile's power and views,      run order in the run table             pass (9)
        tile view's insertion, so a top trial made             then the top's tree
        before the tile changes is repeated
 C4     Hold out of the tiles read +15.1 ps at FF    serious   Early and late clock-to-output arcs and         tile views against the flat run in     pass (8)
        in the top's sign-off and +4.5 ps flat,                derated checks in each corner's view            ``make measure``, within 5 ps
        because each tile output had one arc, its
        latest path
-C5     The ECO took 5.5 ps off a hold path in run   serious   Worst setup at least +5 ps and hold at least    release build, both levels and flat    open
+C5     The ECO took 5.5 ps off a hold path in run   serious   Worst setup at least +5 ps and hold at least    release build, both levels and flat    open (10)
        33, and the worst slew of run 34 was 0.9 ps            +3 ps; worst slew at most 305 ps
        under its limit
 C6     The README named a tag that the landed       minor     Releases are named by commit, in the README     release table in the run records       pass
@@ -176,7 +176,7 @@ C7     The flat run took the tiles' 21,768          serious   The flat run count
        registers into its port reference, so its              register and prints the offset                  tile
        worst regionizer input read +6.6 ps against
        sign-off's +15.7 ps
-C8     Release 1.0's sign-off printed twelve        minor     Every survivor is listed, and each is killed    mutants check at both levels;          open (7)
+C8     Release 1.0's sign-off printed twelve        minor     Every survivor is listed, and each is killed    mutants check at both levels;          pass (7)
        mutant survivors while the record listed               by a new case or proved equivalent              ``make prove-mutants``
        two
 K1     The trunk's stage table assumed a sharp      serious   Stage figures with the previous stage's slew    trunk trials at global route           open
@@ -185,7 +185,7 @@ K1     The trunk's stage table assumed a sharp      serious   Stage figures with
 K2     The router may lay the trunk on M4 and M5,   serious   The trunk nets are kept on the upper clock      trunk trials at global route           open
        about 40 ps slower, and one half of the                layers, or the taps are trimmed again after
        spine 19 ps later than the other                       global routing
-K3     With at most 250 delay cells the routed top  serious   A cell budget by kind, confirmed at global      top trials; release build              open
+K3     With at most 250 delay cells the routed top  serious   A cell budget by kind, confirmed at global      top trials; release build              pass (11)
        still holds about 33,000 own cells                     route
 K4     The SRAMs lead the registers by 35 ps at FF  minor     The SRAM branches lead enough at FF as well,    top trials; release build hold at FF   open
        in the trunk's plan, against their 50 ps               built from buffers
@@ -204,7 +204,9 @@ latency 28), and the top's bench passed in CI on the same RTL.
 (6) Run 34's databases again: the regionizer, jet stage and APB groups agree
 with sign-off within 0.1 ps at SS and FF.
 
-(7) On the gated pair unit the tile's draw leaves survivors 7 and 23, both
+(7) Run 42's mutants checks print tile survivors 7 and 23 and top survivor
+10, all three proved by ``make prove-mutants``. On the gated pair unit the
+tile's draw leaves survivors 7 and 23, both
 proved, and the top's survivor on it (9 of release 1.0's draw) is proved
 by ``make prove-mutants``. Tile 101 and 109 and top 111 of release 1.0's
 draw rest on reasoning.
@@ -212,3 +214,16 @@ draw rest on reasoning.
 (8) On run 34's databases the views give every register slack through the
 tile pins within 2.2 ps of the flat run at SS and FF. The top has not yet
 been built on them.
+
+(9) Run 34 gave the baseline, runs 36a to 36c the tile's power, the tile
+views were checked on run 34's databases, and runs 37a to 40a the top's
+tree, before the clean builds 41 and 42.
+
+(10) Run 42, sign-off: top setup +6.1 ps at SS and hold +9.1 ps at FF,
+tile setup +38.1 ps and hold +5.8 ps, top worst slew 270.4 ps. The tile's
+worst slew is 305.9 ps at SS, 0.9 ps over the 305 ps target, and run 42 is
+not one uninterrupted clean build. The flat run on run 42 gives setup
++6.1 ps and hold +24.2 ps at SS.
+
+(11) Run 42 routes 31,248 of the top's own cells, against the 31,500 of
+the recovery's target and the specification's ceiling of 32,000.
