@@ -67,7 +67,12 @@ proc report_group {report label options delay} {
 proc write_port_slacks {file} {
   set channel [open $file w]
   foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    # The flat run names its reference itself, and the SDC's mean is then
+    # never taken
     set references {}
+    if {[info exists ::flow_port_reference] && [dict exists $::flow_port_reference $clock]} {
+      lappend references [get_full_name [lindex [dict get $::flow_port_reference $clock] end]]
+    }
     foreach key [array names ::clock_arrival::chosen $clock,*] {
       lappend references [lindex [split $key ,] 1]
     }
