@@ -156,7 +156,17 @@ restitched scan chains lengthened that net. The mutants checks printed
 tile survivors 7 and 23 and top survivor 10, which ``make prove-mutants``
 proves equivalent.
 
-Not yet run on run 42 when this record was written: the release sign-off
-(``--release``) on either level, and the project's own checks that
-``make signoff`` runs after sign-off (flat timing, the tile views'
-comparison, power split, four-state and scan shift).
+The flat run of ``make measure``, counting from sign-off's reference
+register, gives setup +6.1 ps and hold +24.2 ps at SS, and setup +243.5 ps
+and hold +6.5 ps at FF. Its reference sits 11.8 ps (SS) and 9.2 ps (FF)
+after the flat mean of every register's late arrival.
+
+``make handoff``, run on run 42 as a check and not for a release, passed
+27 of its 34 steps. Its flat timing tables stopped with ``clock clk has 0
+reference registers, want one``: since the flat run names its own
+reference, the SDC takes no mean, and the port table looked for the mean's
+register only. The table now takes the flat run's own register
+(``851a780``), and the failed steps were run again in the same clone;
+their result is given below if it came in before this record was closed.
+
+Not run on run 42: the release sign-off (``--release``) on either level.

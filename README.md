@@ -74,7 +74,7 @@ since, with their reasons, are listed in the specification's "RTL freeze".
 | Clock skew, insertion | -- | tile 37.8 ps; top 76.1 ps skew, 455.2 ps mean arrival, port-register skew 32.4 ps (sign-off); sinks 336 to 520 ps at SS (`make measure`) | tile 39.6 ps; top 71.6 ps skew, 309.8 ps mean arrival, port-register skew 45.0 ps (sign-off) |
 | Four-state simulation | no control output unknown | PASS, RTL and netlist | -- |
 | Scan shift | every chain | tile 4 chains, PASS; top 36 chains (32 tile chains of 680 and 681 flops, 3 of 2,550 and one of 84), PASS | -- |
-| Flat timing across the hierarchy | met at SS and FF | setup +6.6 ps SS, +234.5 ps FF; hold +13.6 ps SS, +4.5 ps FF (`make measure`) | -- |
+| Flat timing across the hierarchy | met at SS and FF | setup +6.6 ps SS, +234.5 ps FF; hold +13.6 ps SS, +4.5 ps FF (`make measure`) | setup +6.1 ps SS, +243.5 ps FF; hold +24.2 ps SS, +6.5 ps FF, from sign-off's reference register (`make measure`) |
 | Power, sustained workload | -- | 170.24 mW at TT, an estimate (typical-only SRAM models) | 120.34 mW at TT, an estimate (typical-only SRAM models) |
 | Top model against the flat run | within 5 ps | 0.1 ps at SS and at FF, 1,980 port slacks each (`make handoff`, run 35) | -- |
 
