@@ -167,6 +167,11 @@ reference registers, want one``: since the flat run names its own
 reference, the SDC takes no mean, and the port table looked for the mean's
 register only. The table now takes the flat run's own register
 (``851a780``), and the failed steps were run again in the same clone;
-their result is given below if it came in before this record was closed.
+they passed, and the model check gives 0.1 ps at SS and FF over 1,980
+port slacks each, as in release 1.0.
+
+The tile views' comparison of ``make measure`` on run 42 at SS gives every
+register slack through the tile pins within 2.3 ps of the flat run (1,224
+paths into the tiles, setup and hold, none over 5 ps).
 
 Not run on run 42: the release sign-off (``--release``) on either level.

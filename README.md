@@ -30,8 +30,10 @@ commit `927f135` in a fresh clone with an empty `build/` folder
 build, on an ECO placement overlap and on an SRAM input's hold at FF; each
 was fixed in `flow/puppi_top/eco.tcl`, and `make signoff` was run again in
 the same clone, which redid that stage only. So run 42 is not one
-uninterrupted clean build, and no `signoff run --release` or
-`make handoff` has been run on it for a release. On run 42's databases, `signoff run` gave SIGNOFF PASS for both levels, and the table below gives its figures beside release 1.0's.
+uninterrupted clean build, and no `signoff run --release` has been run
+on it. `make handoff` ran on it as a check; its flat timing steps failed
+on a fault of the hand-off script, which is fixed, and passed when run
+again. On run 42's databases, `signoff run` gave SIGNOFF PASS for both levels, and the table below gives its figures beside release 1.0's.
 
 The pair units' distance and antilog stages are clock-gated, which brings
 the tile from 11.465 mW to 5.46 mW at sign-off's power check (runs 36a to
@@ -76,7 +78,7 @@ since, with their reasons, are listed in the specification's "RTL freeze".
 | Scan shift | every chain | tile 4 chains, PASS; top 36 chains (32 tile chains of 680 and 681 flops, 3 of 2,550 and one of 84), PASS | -- |
 | Flat timing across the hierarchy | met at SS and FF | setup +6.6 ps SS, +234.5 ps FF; hold +13.6 ps SS, +4.5 ps FF (`make measure`) | setup +6.1 ps SS, +243.5 ps FF; hold +24.2 ps SS, +6.5 ps FF, from sign-off's reference register (`make measure`) |
 | Power, sustained workload | -- | 170.24 mW at TT, an estimate (typical-only SRAM models) | 120.34 mW at TT, an estimate (typical-only SRAM models) |
-| Top model against the flat run | within 5 ps | 0.1 ps at SS and at FF, 1,980 port slacks each (`make handoff`, run 35) | -- |
+| Top model against the flat run | within 5 ps | 0.1 ps at SS and at FF, 1,980 port slacks each (`make handoff`, run 35) | 0.1 ps at SS and at FF, 1,980 port slacks each (`make handoff` steps on run 42) |
 
 Runs are described in `runs/runs.rst`. Run 33, the first clean build, failed
 the top's sign-off on one slew and one hold path; the ECO stage was changed
