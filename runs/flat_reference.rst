@@ -179,8 +179,10 @@ Not checked
 
 Sign-off was not run again on the changed SDCs. Without
 ``flow_port_reference`` they execute the former lines, but that rests on
-reading them. The flat timing tables of ``make handoff`` now take the same
-reference, but they were not run again. The top's measured model is still
+reading them. The flat timing tables of ``make handoff`` take the same reference.
+First run on run 42, they stopped, because their port table looked only
+for the register of the SDC's mean; with the fix they pass (run record
+"Runs 41 and 42: clean builds of release 1.1"). The top's measured model is still
 measured with the flat mean's register.
 Mode ``shift`` matches sign-off in neither the reference nor the gated
 registers, because of the clock gates' constant enables described above,
