@@ -213,7 +213,7 @@ draw rest on reasoning.
 
 (8) On run 34's databases the views give every register slack through the
 tile pins within 2.2 ps of the flat run at SS and FF. Run 42, built on
-them, gives 2.3 ps at SS.
+them, gives 2.3 ps at SS and 1.2 ps at FF.
 
 (9) Run 34 gave the baseline, runs 36a to 36c the tile's power, the tile
 views were checked on run 34's databases, and runs 37a to 40a the top's

@@ -172,6 +172,14 @@ port slacks each, as in release 1.0.
 
 The tile views' comparison of ``make measure`` on run 42 at SS gives every
 register slack through the tile pins within 2.3 ps of the flat run (1,224
-paths into the tiles, setup and hold, none over 5 ps).
+paths into the tiles, setup and hold, none over 5 ps), and 1.2 ps at FF.
+
+``make puppi_top-measure-power`` splits the engine's 120.34 mW as follows:
+the top's own cells take 16.78 mW (target at most 17.0, run 34 18.66).
+That is registers 6.46 mW, clock gates 2.08 mW, clock tree 2.64 mW, hold
+cells 0.17 mW and other logic 5.42 mW. The clock network (gates and tree)
+takes 4.72 mW (target at most 5.0, run 34 6.50), and the energy in the
+workload window is 283.15 nJ (run 34 400.57 nJ). The four-state runs on
+the RTL and the netlist passed.
 
 Not run on run 42: the release sign-off (``--release``) on either level.

@@ -74,10 +74,10 @@ since, with their reasons, are listed in the specification's "RTL freeze".
 | Static IR drop | 1% tile, 2% top | tile 0.28%; top VDD 1.77%, VSS 1.30% | tile 0.34%; top VDD 1.75%, VSS 1.14% |
 | Slew at SS | <= 320 ps | top 319.1 ps at `place4794/A`, whose driver has no larger cell | top 270.4 ps at `input432/A`; tile 305.9 ps at `store_slot[4].shadow_word[19]_reg/SI` |
 | Clock skew, insertion | -- | tile 37.8 ps; top 76.1 ps skew, 455.2 ps mean arrival, port-register skew 32.4 ps (sign-off); sinks 336 to 520 ps at SS (`make measure`) | tile 39.6 ps; top 71.6 ps skew, 309.8 ps mean arrival, port-register skew 45.0 ps (sign-off) |
-| Four-state simulation | no control output unknown | PASS, RTL and netlist | -- |
+| Four-state simulation | no control output unknown | PASS, RTL and netlist | PASS, RTL and netlist |
 | Scan shift | every chain | tile 4 chains, PASS; top 36 chains (32 tile chains of 680 and 681 flops, 3 of 2,550 and one of 84), PASS | -- |
 | Flat timing across the hierarchy | met at SS and FF | setup +6.6 ps SS, +234.5 ps FF; hold +13.6 ps SS, +4.5 ps FF (`make measure`) | setup +6.1 ps SS, +243.5 ps FF; hold +24.2 ps SS, +6.5 ps FF, from sign-off's reference register (`make measure`) |
-| Power, sustained workload | -- | 170.24 mW at TT, an estimate (typical-only SRAM models) | 120.34 mW at TT, an estimate (typical-only SRAM models) |
+| Power, sustained workload | -- | 170.24 mW at TT, an estimate (typical-only SRAM models) | 120.34 mW at TT, an estimate (typical-only SRAM models); top's own cells 16.78 mW, of which the clock network 4.72 mW |
 | Top model against the flat run | within 5 ps | 0.1 ps at SS and at FF, 1,980 port slacks each (`make handoff`, run 35) | 0.1 ps at SS and at FF, 1,980 port slacks each (`make handoff` steps on run 42) |
 
 Runs are described in `runs/runs.rst`. Run 33, the first clean build, failed
