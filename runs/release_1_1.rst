@@ -180,6 +180,7 @@ That is registers 6.46 mW, clock gates 2.08 mW, clock tree 2.64 mW, hold
 cells 0.17 mW and other logic 5.42 mW. The clock network (gates and tree)
 takes 4.72 mW (target at most 5.0, run 34 6.50), and the energy in the
 workload window is 283.15 nJ (run 34 400.57 nJ). The four-state runs on
-the RTL and the netlist passed.
+the RTL and the netlist passed, and so did the tile's scan shift. The top's
+scan shift had not ended when this record was closed.
 
 Not run on run 42: the release sign-off (``--release``) on either level.
