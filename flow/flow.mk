@@ -87,7 +87,7 @@ $$(eval $$(call flow_stage,$(1),route,6_route.odb,build/$(1)/5_grt.odb,\
 
 $$(eval $$(call flow_stage,$(1),finish,6_final.odb,build/$(1)/6_route.odb,\
   $(FLOW_COMMON) $(FLOW_LIB)/finish.tcl $(FLOW_LIB)/stream.py $$($(1)_setup) \
-  flow/$(1)/eco.tcl $$($(1)_sdc) $$($(1)_views),\
+  flow/$(1)/eco.tcl $(FLOW_LIB)/eco_swap.tcl $$($(1)_sdc) $$($(1)_views),\
   $(OPENROAD_VERSION),$(call run_openroad,finish)))
 
 .PHONY: $(1) $(1)-check-floorplan $(1)-report $(1)-clean
