@@ -167,7 +167,7 @@ C4     Hold out of the tiles read +15.1 ps at FF    serious   Early and late clo
        in the top's sign-off and +4.5 ps flat,                derated checks in each corner's view            ``make measure``, within 5 ps
        because each tile output had one arc, its
        latest path
-C5     The ECO took 5.5 ps off a hold path in run   serious   Worst setup at least +5 ps and hold at least    release build, both levels and flat    open (10)
+C5     The ECO took 5.5 ps off a hold path in run   serious   Worst setup at least +5 ps and hold at least    release build, both levels and flat    pass (10)
        33, and the worst slew of run 34 was 0.9 ps            +3 ps; worst slew at most 305 ps
        under its limit
 C6     The README named a tag that the landed       minor     Releases are named by commit, in the README     release table in the run records       pass
@@ -204,26 +204,25 @@ latency 28), and the top's bench passed in CI on the same RTL.
 (6) Run 34's databases again: the regionizer, jet stage and APB groups agree
 with sign-off within 0.1 ps at SS and FF.
 
-(7) Run 42's mutants checks print tile survivors 7 and 23 and top survivor
-10, all three proved by ``make prove-mutants``. On the gated pair unit the
-tile's draw leaves survivors 7 and 23, both
-proved, and the top's survivor on it (9 of release 1.0's draw) is proved
+(7) The mutants checks of runs 42 and 43 print tile survivors 7 and 23
+and top survivor 10, all three proved by ``make prove-mutants``. On the
+gated pair unit the tile's draw leaves survivors 7 and 23, both proved, and the top's survivor on it (9 of release 1.0's draw) is proved
 by ``make prove-mutants``. Tile 101 and 109 and top 111 of release 1.0's
 draw rest on reasoning.
 
 (8) On run 34's databases the views give every register slack through the
-tile pins within 2.2 ps of the flat run at SS and FF. Run 42, built on
-them, gives 2.3 ps at SS and 1.2 ps at FF.
+tile pins within 2.2 ps of the flat run at SS and FF. Runs 42 and 43,
+built on them, give 2.3 ps at SS and 1.2 ps at FF.
 
 (9) Run 34 gave the baseline, runs 36a to 36c the tile's power, the tile
 views were checked on run 34's databases, and runs 37a to 40a the top's
-tree, before the clean builds 41 and 42.
+tree, before the clean builds 41 to 43.
 
-(10) Run 42, sign-off: top setup +6.1 ps at SS and hold +9.1 ps at FF,
-tile setup +38.1 ps and hold +5.8 ps, top worst slew 270.4 ps. The tile's
-worst slew is 305.9 ps at SS, 0.9 ps over the 305 ps target, and run 42 is
-not one uninterrupted clean build. The flat run on run 42 gives setup
-+6.1 ps and hold +24.2 ps at SS.
+(10) Run 43, the release build: top setup +6.1 ps at SS and hold +9.1 ps
+at FF, tile setup +38.1 ps and hold +5.8 ps, flat run setup +6.1 ps and
+hold +24.2 ps at SS. The worst slew is 270.4 ps at the top and 288.3 ps in
+the tile, whose flavour swap after the final route took run 42's 305.9 ps
+net to 267.1 ps.
 
-(11) Run 42 routes 31,248 of the top's own cells, against the 31,500 of
-the recovery's target and the specification's ceiling of 32,000.
+(11) Runs 42 and 43 route 31,248 of the top's own cells, against the
+31,500 of the recovery's target and the specification's ceiling of 32,000.

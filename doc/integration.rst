@@ -15,12 +15,11 @@ sector, and the chip carries six of them. Each engine is one hard macro,
 each other. Function, ports and registers are given in the specification
 and the interface, and are not repeated here.
 
-Every figure below names the run that produced it, run 34 for the top and
-run 10 for the tile. Run 34 is the clean build that signs off both levels,
-and its tile is identical to run 10's. The SRAM macros are the kit's abstract
-``fakeram_256x64`` and ``fakeram7_256x32`` models, whose timing and power
-exist at the typical corner only. Figures that rest on them are marked as
-estimates.
+Every figure below names the run that produced it. Both levels come from
+run 43, the clean build of release 1.1, which gave SIGNOFF PASS on both.
+The SRAM macros are the kit's abstract ``fakeram_256x64`` and
+``fakeram7_256x32`` models, whose timing and power exist at the typical
+corner only. Figures that rest on them are marked as estimates.
 
 Outline and placement
 =====================
@@ -38,9 +37,9 @@ The outline of the routed top is given below.
 ==========  ==========================================  ======
 Figure      Value                                       Run
 ==========  ==========================================  ======
-Die         490.212 x 172.530 um                        34
-Die area    84,576 um²                                  34
-Core        (2.160, 2.160) to (488.052, 170.370) um     34
+Die         490.212 x 172.530 um                        43
+Die area    84,576 um²                                  43
+Core        (2.160, 2.160) to (488.052, 170.370) um     43
 ==========  ==========================================  ======
 
 Orientation
@@ -62,8 +61,8 @@ track.
 =======  ==========  ===========  ===================  ======
 Layer    Direction   Pitch (um)   First track (um)     Run
 =======  ==========  ===========  ===================  ======
-M5       vertical    0.048        x = 0.012            34
-M6       horizontal  0.064        y = 0.016            34
+M5       vertical    0.048        x = 0.012            43
+M6       horizontal  0.064        y = 0.016            43
 =======  ==========  ===========  ===================  ======
 
 Pins
@@ -79,10 +78,10 @@ M5 pins 0.192 um deep and 0.024 um wide.
 =======  =======  =====  =====================================  ======
 Edge     Layer    Pins   Ports                                  Run
 =======  =======  =====  =====================================  ======
-West     M6       264    ``rgn_chg_*``, ``rgn_neu_*``           34
-East     M6       132    ``jet_*``                              34
-South    M5       159    clocks, resets, APB, test and scan     34
-North    --       0      --                                     34
+West     M6       264    ``rgn_chg_*``, ``rgn_neu_*``           43
+East     M6       132    ``jet_*``                              43
+South    M5       159    clocks, resets, APB, test and scan     43
+North    --       0      --                                     43
 =======  =======  =====  =====================================  ======
 
 The stream pins face the spine, which carries the feeders and the central
@@ -94,9 +93,9 @@ pins of its stream, with the spans below.
 =========  ===============  ======  =====  ========================  ======
 Stream     Ports            Edge    Pins   Span (um)                 Run
 =========  ===============  ======  =====  ========================  ======
-Charged    ``rgn_chg_*``    west    132    y = 60.480 to 87.840      34
-Neutral    ``rgn_neu_*``    west    132    y = 87.936 to 115.296     34
-Output     ``jet_*``        east    132    y = 60.544 to 115.232     34
+Charged    ``rgn_chg_*``    west    132    y = 60.480 to 87.840      43
+Neutral    ``rgn_neu_*``    west    132    y = 87.936 to 115.296     43
+Output     ``jet_*``        east    132    y = 60.544 to 115.232     43
 =========  ===============  ======  =====  ========================  ======
 
 South edge
@@ -112,18 +111,18 @@ each pin is in the routed database.
 ======================  =====  ==========================  ===============================================  ======
 Span x (um)             Pins   Place                       Ports                                            Run
 ======================  =====  ==========================  ===============================================  ======
-46.896 to 50.952        8      west of tiles 0 and 4       ``scan_in[3:0]``, ``scan_in[19:16]``             34
-157.152 to 161.880      16     channel, columns 0 and 1    ``scan_out[3:0]``, ``scan_out[19:16]``,          34
+46.896 to 50.952        8      west of tiles 0 and 4       ``scan_in[3:0]``, ``scan_in[19:16]``             43
+157.152 to 161.880      16     channel, columns 0 and 1    ``scan_out[3:0]``, ``scan_out[19:16]``,          43
                                                            ``scan_in[7:4]``, ``scan_in[23:20]``
-165.168 to 264.696      83     under tile 5                ``apb_*``, ``pclk``, ``presetn``                 34
-267.504 to 272.280      18     middle channel              ``scan_out[7:4]``, ``scan_out[23:20]``,          34
+165.168 to 264.696      83     under tile 5                ``apb_*``, ``pclk``, ``presetn``                 43
+267.504 to 272.280      18     middle channel              ``scan_out[7:4]``, ``scan_out[23:20]``,          43
                                                            ``clk``, ``rst_n``, ``scan_in[11:8]``,
                                                            ``scan_in[27:24]``
-277.008 to 322.776      10     under tile 6                ``scan_in[35:32]``, ``scan_out[35:32]``,         34
+277.008 to 322.776      10     under tile 6                ``scan_in[35:32]``, ``scan_out[35:32]``,         43
                                                            ``test_mode``, ``test_se``
-377.952 to 382.680      16     channel, columns 2 and 3    ``scan_out[11:8]``, ``scan_out[27:24]``,         34
+377.952 to 382.680      16     channel, columns 2 and 3    ``scan_out[11:8]``, ``scan_out[27:24]``,         43
                                                            ``scan_in[15:12]``, ``scan_in[31:28]``
-488.256 to 489.960      8      east of tiles 3 and 7       ``scan_out[15:12]``, ``scan_out[31:28]``         34
+488.256 to 489.960      8      east of tiles 3 and 7       ``scan_out[15:12]``, ``scan_out[31:28]``         43
 ======================  =====  ==========================  ===============================================  ======
 
 Supplies
@@ -140,8 +139,8 @@ through bumps directly above the engine. The straps are given below.
 =====  =======  ===========  ============  ======================  ======
 Net    Straps   Width (um)   Pitch (um)    First strap centre      Run
 =====  =======  ===========  ============  ======================  ======
-VSS    68       2.0          7.143         x = 3.571 um            34
-VDD    68       2.0          7.143         x = 7.142 um            34
+VSS    68       2.0          7.143         x = 3.571 um            43
+VDD    68       2.0          7.143         x = 7.142 um            43
 =====  =======  ===========  ============  ======================  ======
 
 Bumps
@@ -178,17 +177,17 @@ signal wire length of the routed top.
 =======  ======================================================  ==============  ======
 Layer    Use                                                     Signals (um)    Run
 =======  ======================================================  ==============  ======
-M1       cell rails                                              0               34
-M2       cell rails, signals                                     92,575          34
-M3       signals                                                 142,365         34
-M4       signals, SRAM pins                                      155,309         34
-M5       signals, south pins, tile pins, straps in the spine     50,397          34
+M1       cell rails                                              0               43
+M2       cell rails, signals                                     91,730          43
+M3       signals                                                 140,510         43
+M4       signals, SRAM pins                                      152,168         43
+M5       signals, south pins, tile pins, straps in the spine     48,147          43
          and over the SRAMs
-M6       signals, west and east pins, tile supply pins, straps   76,859          34
-M7       signals over the tiles, straps onto the tiles' supply   1,627           34
+M6       signals, west and east pins, tile supply pins, straps   75,087          43
+M7       signals over the tiles, straps onto the tiles' supply   1,690           43
          pins and the spine's M6 straps
-M8       supply mesh, horizontal straps                          0               34
-M9       supply mesh, vertical straps, supply pins               0               34
+M8       supply mesh, horizontal straps                          0               43
+M9       supply mesh, vertical straps, supply pins               0               43
 =======  ======================================================  ==============  ======
 
 Clocks
@@ -208,8 +207,8 @@ Clock      Pin x (um)  Period   Sinks  SS min  SS      SS max  FF min  FF      F
                                        (ps)    mean    (ps)    (ps)    mean    (ps)
                                                (ps)                            (ps)
 =========  ==========  =======  =====  ======  ======  ======  ======  ======  ======  ======
-``clk``    269.772     943 ps   8,409  335.9   484.5   519.9   195.8   284.5   302.1   34
-``pclk``   263.532     10 ns    88     159.2   186.1   192.2   87.1    101.7   114.0   34
+``clk``    269.772     943 ps   8,334  187.1   333.8   365.9   121.3   219.6   244.0   43
+``pclk``   263.532     10 ns    88     110.5   139.0   183.4   62.2    76.7    109.4   43
 =========  ==========  =======  =====  ======  ======  ======  ======  ======  ======  ======
 
 In mode ``shift`` ``clk`` runs at 10 ns. The tiles' clock pins are the
@@ -229,8 +228,8 @@ sign-off run are given below.
 Clock      Mean SS    Mean TT    Mean FF    Port registers   Worst offset  Limit (ps)    Run
            (ps)       (ps)       (ps)                        SS (ps)
 =========  =========  =========  =========  ===============  ============  ============  ======
-``clk``    455.2      335.5      268.2      355              32.4          47.15         34
-``pclk``   173.1      123.0      95.2       78               4.6           500           34
+``clk``    309.8      242.4      205.0      355              45.0          47.15         43
+``pclk``   131.6      93.1       72.7       78               40.6          500           43
 =========  =========  =========  =========  ===============  ============  ============  ======
 
 To meet the budgets, the chip's tree must reach the engine's clock pin
@@ -328,9 +327,9 @@ but none of the worst paths below touches one.
 Analysis                          Setup SS     Hold SS      Setup FF    Hold FF     Run
                                   (ps)         (ps)         (ps)        (ps)
 ================================  ===========  ===========  ==========  ==========  ======
-Sign-off, mode ``func``           +15.7        +13.6        +240.6      +8.5        34
-Sign-off, mode ``shift``          +411.0       +13.6        +640.5      +8.5        34
-Flat, mode ``func``               +6.6         +13.6        +234.5      +4.5        34
+Sign-off, mode ``func``           +6.1         +24.2        +243.5      +9.1        43
+Sign-off, mode ``shift``          +441.5       +24.2        +653.5      +9.1        43
+Flat, mode ``func``               +6.1         +24.2        +243.5      +6.5        43
 ================================  ===========  ===========  ==========  ==========  ======
 
 Resets and configuration
@@ -397,11 +396,11 @@ are given below, from the scan-shift simulation of the routed top.
 ================  ========  ===========  ===========================  ======
 Ports             Clock     Chains       Flops per chain              Run
 ================  ========  ===========  ===========================  ======
-0 to 31           ``clk``   32 (tiles)   680, and 681 for every       34
+0 to 31           ``clk``   32 (tiles)   680, and 681 for every       43
                                          chain 4t + 3
-32 to 34          ``clk``   3 (top)      2,550                        34
-35                ``pclk``  1 (top)      84                           34
-All               --        36           29,502 flops in total        34
+32 to 34          ``clk``   3 (top)      2,550                        43
+35                ``pclk``  1 (top)      84                           43
+All               --        36           29,502 flops in total        43
 ================  ========  ===========  ===========================  ======
 
 The kit's scan flop has only an inverting output, so each flop inverts the
@@ -426,8 +425,8 @@ Pin              Use
 ===============  ===========================================================
 
 Shifting is timed in mode ``shift`` (see "Port budgets and timing"). The
-scan-shift simulation of run 34 shifted a pattern through all 36 chains,
-without cell delays, and passed.
+scan-shift simulation of run 43 shifted a pattern through all 36 chains of
+the top and the 4 of the tile, without cell delays, and passed.
 
 Power and IR drop
 =================
@@ -446,16 +445,16 @@ therefore estimates.
 =================================  ==============  ====================  ======
 Part                               Power (mW)      Note                  Run
 =================================  ==============  ====================  ======
-Top's own cells                    18.66           clock 6.50 mW         34
-Tile, each copy                    11.46           clock 1.66 mW         10
-Eight tiles                        91.72                                 34
-Ten SRAMs, models                  29.86           estimate              34
-Ten SRAMs, 3 mW added to each      30.00           estimate              34
-Engine                             170.24          estimate              34
+Top's own cells                    16.78           clock 4.72 mW         43
+Tile, each copy                    5.46            clock 1.33 mW         43
+Eight tiles                        43.69                                 43
+Ten SRAMs, models                  29.87           estimate              43
+Ten SRAMs, 3 mW added to each      30.00           estimate              43
+Engine                             120.34          estimate              43
 =================================  ==============  ====================  ======
 
-The workload window is 2,353 ns long, in which the engine takes 400.6 nJ
-(run 34, estimate). Activity comes from a simulation without cell delays,
+The workload window is 2,353 ns long, in which the engine takes 283.2 nJ
+(run 43, estimate). Activity comes from a simulation without cell delays,
 so glitch power is left out.
 
 Static IR drop
@@ -469,12 +468,12 @@ as ideal sources and each tile drawing the power above.
 =====  ======  ==============  ========  ========================================  ======
 Level  Rail    Drop            Share     Worst place                               Run
 =====  ======  ==============  ========  ========================================  ======
-tile   VDD     0.28%, 1.93 mV  1.0%      adder tree register of lane 0             10
-                                         (102.6, 11.1 um)
-tile   VSS     0.27%, 1.89 mV  1.0%      clock buffer (69.2, 37.8 um)              10
-top    VDD     1.77%, 12.4 mV  2.0%      SRAM of charged lane 1, bank A, at the    34
-                                         south-west corner (10.5, 23.3 um)
-top    VSS     1.30%, 9.09 mV  2.0%      tile 0 (104.3, 142.3 um)                  34
+tile   VDD     0.28%, 1.94 mV  1.0%      clock buffer (74.4, 15.4 um)              43
+tile   VSS     0.34%, 2.36 mV  1.0%      clock buffer (20.0, 7.6 um)               43
+top    VDD     1.75%, 12.3 mV  2.0%      clock buffer of the SRAM of neutral       43
+                                         lane 1, bank B (26.9, 86.1 um)
+top    VSS     1.14%, 7.98 mV  2.0%      clock buffer of the SRAM of charged       43
+                                         lane 0, bank B (26.9, 170.1 um)
 =====  ======  ==============  ========  ========================================  ======
 
 The top's figures rest on the estimated SRAM power, so they are estimates
@@ -512,6 +511,10 @@ Timing reports                 ``timing/``: worst setup and hold paths per path
                                and flat across the hierarchy
 =============================  ==================================================
 
+The tile's Liberty views carry early and late arcs with derated checks.
+Their comparison with the flat run on run 43 is given in the run record
+"Runs 43 and 44: release 1.1".
+
 The kit has one set of extraction rules, so the three SPEF files of a level
 hold the same values. The abstract's pins are checked against the routed
 database by ``make handoff`` and match.
@@ -530,22 +533,22 @@ a one-instance wrapper with the port budgets compared 990 setup and 990 hold
 slacks (each port rising and falling) with the flat run at SS and at FF and
 found them within 0.1 ps of each other, against a tolerance of 5 ps. With a
 different driver, the port's own wire inside the engine is seen as one
-lumped load on the pin, so a long port net (``apb_paddr[10]`` holds about
-39 fF) may then differ by several ps. The resets' arcs stay as
+lumped load on the pin, so a long port net (``apb_paddr[10]`` holds
+35.5 fF) may then differ by several ps. The resets' arcs stay as
 ``write_timing_model`` gives them, because a ``set_max_delay`` bounds their
 paths rather than a clock.
 
 Known limits
 ============
 
-The limits below stand at run 34 of the top and run 10 of the tile. Each
-is a target that was missed, a check that was not run or ran only in part,
-or a figure that rests on a model.
+The limits below stand at run 43 of both levels. Each is a target that
+was missed, a check that was not run or ran only in part, or a figure that
+rests on a model.
 
 ======================================  ===================================================
 Limit                                   Consequence for integration
 ======================================  ===================================================
-Top's own cells over the plan           Run 34 holds 33,115 placed cells of the top's
+Top's own cells over the plan           Run 43 holds 31,248 placed cells of the top's
                                         own, against about 16,000 planned and a ceiling
                                         of 32,000. Sign-off's size check counts 25,638
                                         logic cells, buffers and ties aside, and passes.
@@ -561,11 +564,6 @@ Top model at one drive and load         The model's arcs are scalar checks and l
                                         tables measured at the constraints' driver and
                                         load. Another driver sees the port's own wire
                                         as a lumped load. The resets' arcs are nominal.
-Tile views nominal                      The tile's Liberty views, with which the top was
-                                        built and signed off, leave the derates out. In
-                                        run 34 the top's worst setup slack into the
-                                        tiles at SS reads 66.9 ps with them and 42.3 ps
-                                        in the flat run, which passes and binds.
 DRC on part of the die                  The deck ran on 180 of the top's 900 windows
                                         and on 36 of the tile's 66. Markers of rules
                                         that stock blocks also break are not judged.
@@ -576,6 +574,15 @@ No LVS deck in the kit                  Connectivity was traced from the GDS's m
 No antenna check                        The kit has no antenna rules.
 One RC set for all corners              The parasitics are the same at SS, TT and FF.
 Mirrored placement not checked          DRC ran on R0 only.
+Shift-mode timing in own sessions       The project's own OpenSTA sessions in mode
+                                        ``shift`` leave the registers behind the
+                                        integrated clock gates untimed, because
+                                        OpenSTA passes no rising edge through a gate
+                                        whose enable is held at 1 (run record "Run 34:
+                                        port budget reference of the flat run").
+                                        Sign-off times these registers. The hand-off's
+                                        shift-mode timing tables rest on the project's
+                                        own sessions and leave them out.
 Test-mode capture not timed             No mode times ``test_mode`` = 1 with
                                         ``test_se`` = 0. No test patterns were
                                         generated, and fault coverage was not measured.

@@ -268,6 +268,11 @@ that the CI draw gives it:
            note: survivor 10 (all): rtl/neutral_feeder.sv:282: '~charged_busy' stuck at 1,
              in the logic of u_neutral_feeder.stat_idle
 
+The sign-off and release runs of release 1.1 (runs 43 and 44) printed the
+same survivors at both levels: tile 7 and 23, and top 10. Their gatesim
+check, which repeats every bench run on the netlists, passed with the new
+APB run (24 items at each level).
+
 Weaknesses
 ~~~~~~~~~~
 
@@ -280,5 +285,3 @@ Weaknesses
   on cutting out the neighbouring blocks; it says nothing about scan mode.
 * ``make ci`` runs the top's mutants only; the tile's mutants ran here by
   hand.
-* The gatesim check, which repeats every bench run on the netlists, was not
-  run with the new APB run; it needs the built databases.

@@ -156,6 +156,9 @@ restitched scan chains lengthened that net. The mutants checks printed
 tile survivors 7 and 23 and top survivor 10, which ``make prove-mutants``
 proves equivalent.
 
+Run 43 gives the tile the same swap after its final route ("Runs 43 and
+44: release 1.1").
+
 The flat run of ``make measure``, counting from sign-off's reference
 register, gives setup +6.1 ps and hold +24.2 ps at SS, and setup +243.5 ps
 and hold +6.5 ps at FF. Its reference sits 11.8 ps (SS) and 9.2 ps (FF)

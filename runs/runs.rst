@@ -83,6 +83,10 @@ Run   Level       Stage        WNS (ps)   TNS (ps)  Hold    Overflow  DRC    Are
 41b   puppi_top   finish       +2.9 (6)   0         +9.5    --        0      5,337      `Runs 41 and 42: clean builds of release 1.1`_
 42    puppi_tile  sign-off     +38.1      0         +5.8    --        0      2,970      `Runs 41 and 42: clean builds of release 1.1`_
 42    puppi_top   sign-off     +6.1 (6)   0         +9.1    0         0      5,364      `Runs 41 and 42: clean builds of release 1.1`_
+43    puppi_tile  sign-off     +38.1      0         +5.8    --        0      2,970      `Runs 43 and 44: release 1.1`_
+43    puppi_top   sign-off     +6.1 (6)   0         +9.1    0         0      5,364      `Runs 43 and 44: release 1.1`_
+44    puppi_tile  release      +38.1      0         +5.8    --        0      2,970      `Runs 43 and 44: release 1.1`_
+44    puppi_top   release      +6.1 (6)   0         +9.1    0         0      5,364      `Runs 43 and 44: release 1.1`_
 ====  ==========  ===========  =========  ========  ======  ========  =====  =========  ===========================
 
 (1) Unplaced estimate with ideal wires and RVT cells only.

@@ -11,7 +11,7 @@ puppi_tile,excepted_endpoints,0
 puppi_tile,exceptions,4
 puppi_tile,hold_slack_ns,0.005773
 puppi_tile,period_ns,0.943
-puppi_tile,power_mw,5.46146
+puppi_tile,power_mw,5.46153
 puppi_tile,setup_slack_ns,0.038089
 puppi_tile,synth_cells,21878
 puppi_tile,timed_endpoints,11192
@@ -29,7 +29,7 @@ puppi_top,exceptions,16
 puppi_top,hold_slack_ns,0.009071
 puppi_top,max_delays_ns,0.943
 puppi_top,period_ns,0.943
-puppi_top,power_mw,120.335
+puppi_top,power_mw,120.336
 puppi_top,setup_slack_ns,0.006078
 puppi_top,synth_cells,27275
 puppi_top,timed_endpoints,36248

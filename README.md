@@ -9,52 +9,54 @@ and is hardened in ASAP7 at 943 ps (1.06 GHz, SS 0.63 V 100 C) as eight
 identical tiles (`puppi_tile`) and a top level (`puppi_top`) with ten SRAM
 macros.
 
-![Routed top of run 34: buffer block at the west end, four tiles above and four below the spine, weight maps at the east edge](runs/puppi_top_route.png)
+![Routed top of run 43, release 1.1: buffer block at the west end, four tiles above and four below the spine, weight maps at the east edge](runs/puppi_top_route_43.png)
 
-**Release 1.0** is commit `af65b4a`. Releases are named by their commit,
-listed in `runs/release.rst`. The design is signed off
-on one clean build. Run 34 is `make signoff` from a fresh clone with an
-empty `build/` folder: it rebuilt the tile from synthesis to its views and
-the top from synthesis through the scripted ECO (`flow/puppi_top/eco.tcl`)
-to GDS, and gave SIGNOFF PASS for `puppi_tile` and for `puppi_top`. Every
-own check of `make signoff` passed on the same build. The build's inputs
-are those of commit `de7a695`, and the commits up to `af65b4a` change only
-documents, records and the hand-off scripts. On run 34's databases at
-`af65b4a`, `signoff run --release` gave SIGNOFF PASS on both levels and
-`make handoff` passed all 34 steps (run 35, `runs/release.rst`).
+**Release 1.1** is commit `cf2f5d3`. Releases are named by their commit,
+listed in `runs/release.rst`. Run 43 is `make signoff` of that commit from
+a fresh clone with an empty `build/` folder, in one invocation at 8 threads
+for every flow stage. It built the tile from synthesis to its views and the
+top from synthesis through the scripted ECO to GDS, gave SIGNOFF PASS for
+`puppi_tile` and for `puppi_top`, and every own check of `make signoff`
+passed. On run 43's databases at the same commit, `signoff run --release`
+gave SIGNOFF PASS on both levels and `make handoff` passed all 34 steps
+(run 44). Release 1.0 is commit `af65b4a` (runs 34 and 35).
 
-Release 1.1, a power and area recovery that keeps the function, the cycle
-counts and the margins, is not made yet. Its candidate is run 42, built at
-commit `927f135` in a fresh clone with an empty `build/` folder
-(`runs/release_1_1.rst`). The top's finish stage stopped twice in that
-build, on an ECO placement overlap and on an SRAM input's hold at FF; each
-was fixed in `flow/puppi_top/eco.tcl`, and `make signoff` was run again in
-the same clone, which redid that stage only. So run 42 is not one
-uninterrupted clean build, and no `signoff run --release` has been run
-on it. `make handoff` ran on it as a check; its flat timing steps failed
-on a fault of the hand-off script, which is fixed, and passed when run
-again. On run 42's databases, `signoff run` gave SIGNOFF PASS for both levels, and the table below gives its figures beside release 1.0's.
+Release 1.1 recovers power and area and keeps the function, the cycle
+counts and the margins. The pair units' distance and antilog stages are
+clock-gated, which brings the tile from 11.465 mW to 5.46 mW at sign-off's
+power check (runs 36a to 36c, `runs/tile_power.rst`). The top has a clock
+trunk along the spine with gate copies of at most 20 registers (runs 37a
+to 41, `runs/top_trunk.rst` and `runs/top_run39.rst`). The tile's timing
+views carry early and late arcs with derated checks (`runs/tile_views.rst`).
+After the final route, each level swaps the driver of a slow net for a
+faster flavour of the same footprint (`flow/lib/eco_swap.tcl`). The top's
+ECO also keeps the clock network's wires and repairs hold in rounds. The
+power split by kind and unit is in `runs/power.rst`, and the flat run counts
+the port budgets from sign-off's reference register
+(`runs/flat_reference.rst`). Runs 41 and 42 were earlier builds of 1.1
+(`runs/release_1_1.rst`).
 
-The pair units' distance and antilog stages are clock-gated, which brings
-the tile from 11.465 mW to 5.46 mW at sign-off's power check (runs 36a to
-36c, `runs/tile_power.rst`). The top has a clock trunk along the spine
-with gate copies of at most 20 registers (runs 37a to 41, `runs/top_trunk.rst`
-and `runs/top_run39.rst`). The tile's timing views carry early and late
-arcs with derated checks (`runs/tile_views.rst`). The ECO swaps a slow
-net's driver for a faster flavour after its final route, keeps the clock
-network's wires, and repairs hold in rounds. The power split by kind and
-unit is in `runs/power.rst`, and the flat run counts the port budgets from
-sign-off's reference register (`runs/flat_reference.rst`).
+On run 43 every target of the recovery is met: engine 120.34 mW (at most
+162), tile 5.46 mW (at most 10.6), the top's own cells 16.78 mW with 4.72 mW
+in the clock network (at most 17.0 and 5.0), 31,248 own routed cells (at
+most 31,500), 28 delay cells in the top's clock tree (at most 250), mean
+clock arrival 309.8 ps at SS (at most 350), worst setup +6.1 ps and hold
++9.1 ps (at least +5 and +3), and worst slew 270.4 ps at the top and
+288.3 ps in the tile (at most 305). Still open: the tile's utilization is 55.73% in its frozen
+outline, above the specification's 54%; of release 1.0's mutant draw, tile
+survivors 101 and 109 rest on reasoning and top survivor 111 on an
+undecided proof; and the trunk review's K1, K2, K4, K5 and K6 were not
+adopted (`doc/design_review.rst`).
 
 Nothing is open in `signoff/pending`. The limits that the chip team must
 know (typical-only SRAM models, DRC on part of the die and others) are
-listed in the integration notes, which still give release 1.0's figures.
-The table gives each target of the specification against release 1.0
-(run 34) and the release 1.1 candidate (run 42). A dash means that the
-figure was not read for that run. RTL is frozen at `dddd159`; the changes
-since, with their reasons, are listed in the specification's "RTL freeze".
+listed in the integration notes, which give run 43's figures. The table
+gives each target of the specification against release 1.0 (run 34) and
+release 1.1 (run 43). A dash means that the figure was not read for that
+run. RTL is frozen at `dddd159`; the changes since, with their reasons, are
+listed in the specification's "RTL freeze".
 
-| Target (specification) | Required | Release 1.0, run 34 | Release 1.1 candidate, run 42 |
+| Target (specification) | Required | Release 1.0, run 34 | Release 1.1, run 43 |
 |---|---|---|---|
 | Sign-off, tile (`signoff run`) | SIGNOFF PASS | **PASS**, 27 checks | **PASS**, 27 checks |
 | Sign-off, top (`signoff run`) | SIGNOFF PASS | **PASS**, 29 checks | **PASS**, 29 checks |
@@ -72,18 +74,18 @@ since, with their reasons, are listed in the specification's "RTL freeze".
 | SLVT share | <= 35% per level | tile 17.77%, top 9.35% (`make measure`) | tile 14.47%, top 9.66% (`make measure`) |
 | Top global-route overflow | 0 | 0 | 0 |
 | Static IR drop | 1% tile, 2% top | tile 0.28%; top VDD 1.77%, VSS 1.30% | tile 0.34%; top VDD 1.75%, VSS 1.14% |
-| Slew at SS | <= 320 ps | top 319.1 ps at `place4794/A`, whose driver has no larger cell | top 270.4 ps at `input432/A`; tile 305.9 ps at `store_slot[4].shadow_word[19]_reg/SI` |
+| Slew at SS | <= 320 ps | top 319.1 ps at `place4794/A`, whose driver has no larger cell | top 270.4 ps at `input432/A`; tile 288.3 ps at `charged_word[83]_reg/SI` |
 | Clock skew, insertion | -- | tile 37.8 ps; top 76.1 ps skew, 455.2 ps mean arrival, port-register skew 32.4 ps (sign-off); sinks 336 to 520 ps at SS (`make measure`) | tile 39.6 ps; top 71.6 ps skew, 309.8 ps mean arrival, port-register skew 45.0 ps (sign-off) |
 | Four-state simulation | no control output unknown | PASS, RTL and netlist | PASS, RTL and netlist |
-| Scan shift | every chain | tile 4 chains, PASS; top 36 chains (32 tile chains of 680 and 681 flops, 3 of 2,550 and one of 84), PASS | -- |
+| Scan shift | every chain | tile 4 chains, PASS; top 36 chains (32 tile chains of 680 and 681 flops, 3 of 2,550 and one of 84), PASS | tile 4 chains, PASS; top 36 chains (32 tile chains of 680 and 681 flops, 3 of 2,550 and one of 84), PASS |
 | Flat timing across the hierarchy | met at SS and FF | setup +6.6 ps SS, +234.5 ps FF; hold +13.6 ps SS, +4.5 ps FF (`make measure`) | setup +6.1 ps SS, +243.5 ps FF; hold +24.2 ps SS, +6.5 ps FF, from sign-off's reference register (`make measure`) |
 | Power, sustained workload | -- | 170.24 mW at TT, an estimate (typical-only SRAM models) | 120.34 mW at TT, an estimate (typical-only SRAM models); top's own cells 16.78 mW, of which the clock network 4.72 mW |
-| Top model against the flat run | within 5 ps | 0.1 ps at SS and at FF, 1,980 port slacks each (`make handoff`, run 35) | 0.1 ps at SS and at FF, 1,980 port slacks each (`make handoff` steps on run 42) |
+| Top model against the flat run | within 5 ps | 0.1 ps at SS and at FF, 1,980 port slacks each (`make handoff`, run 35) | 0.1 ps at SS and at FF, 1,980 port slacks each (`make handoff`, run 44) |
 
 Runs are described in `runs/runs.rst`. Run 33, the first clean build, failed
 the top's sign-off on one slew and one hold path; the ECO stage was changed
 at both causes for run 34 (`runs/clean_build.rst`). `runs/signoff.csv`
-holds the figures of run 42's sign-off runs.
+holds the figures of run 43's sign-off runs.
 
 ## Hand-off
 
