@@ -203,6 +203,7 @@ class Case:
     all_registers: bool = True
     checks:        list = field(default_factory=list)
     reports:       list = field(default_factory=list)
+    notes:         list = field(default_factory=list)
 
 
 def realistic_case(name, seed, events, first_number, traffic, config_ranges, add_pairs=None):
@@ -938,6 +939,112 @@ def pair_units_case():
 
 
 # ----------------------------------------------------------------------------
+# Hard-neutral keep case
+# ----------------------------------------------------------------------------
+#
+# PT_KEEP sits mid-range. Every event holds, in each lane, a neutral at
+# PT_KEEP, one at PT_KEEP - 1 and one at 16383, and its share of the 14
+# values that differ from PT_KEEP in one bit. A kept neutral opens every
+# event in lane 0 and one closes it in lane 1. One region keeps every filled
+# slot. Reserved bits carry noise, so input bit 34 is set on neutrals that
+# are not kept, and one map byte in eight is 255, so neutrals below PT_KEEP
+# also leave with weight 255.
+
+KEEP_SEED      = 7707
+KEEP_FIRST     = 0xE0
+KEEP_EVENTS    = 5
+KEEP_THRESHOLD = 0x1A68
+KEEP_REGION    = (2, 3)
+KEEP_EMPTY     = 3
+
+
+def spread_weight(rng):
+    roll = rng.random()
+    if roll < 1 / 8:
+        return 255
+    if roll < 3 / 16:
+        return 0
+    return rng.randrange(256)
+
+
+def spread_weight_maps(rng):
+    return [[sum(spread_weight(rng) << (8 * band) for band in range(4)) for _ in range(model.MAP_WORDS)]
+            for _ in range(2)]
+
+
+def with_pt(word, pt):
+    return (word & ~PT_MAX) | pt
+
+
+def kept_pt(rng):
+    roll = rng.random()
+    if roll < 1 / 6:
+        return KEEP_THRESHOLD
+    if roll < 1 / 3:
+        return PT_MAX
+    return rng.randint(KEEP_THRESHOLD, PT_MAX)
+
+
+def all_kept_region(rng, traffic):
+    # KEEP_EMPTY empty slots in each lane, every other slot kept
+    words = [draw_neutral(rng, traffic) for _ in range(2 * FULL_REGION)]
+    empty = set(rng.sample(range(0, 2 * FULL_REGION, 2), KEEP_EMPTY))
+    empty |= set(rng.sample(range(1, 2 * FULL_REGION, 2), KEEP_EMPTY))
+    return SentRegion([with_pt(word, 0 if index in empty else kept_pt(rng)) for index, word in enumerate(words)])
+
+
+def place_keep_values(rng, neutral, values, skip, taken):
+    # Each value on a slot of its lane of its own, outside the skipped region
+    for lane, pt in values:
+        slots = [(position, index) for position, region in enumerate(neutral) if position != skip
+                 for index in range(lane, len(region.words), 2) if (position, index) not in taken]
+        position, index = rng.choice(slots)
+        taken.add((position, index))
+        neutral[position].words[index] = with_pt(neutral[position].words[index], pt)
+
+
+def keep_case():
+    rng = random.Random(KEEP_SEED)
+    config = realistic_config(rng, (2, 12), (11000, 16000), (-340, -230), (300, 520))
+    config.pt_keep = KEEP_THRESHOLD
+    config.weight_map = spread_weight_maps(rng)
+    case = Case("pt_keep", config)
+    traffic = Traffic(reserved_noise=True)
+
+    for event in range(KEEP_EVENTS):
+        charged, neutral = realistic_event(rng, traffic)
+        skip = None
+        if event == KEEP_REGION[0]:
+            skip = KEEP_REGION[1]
+            neutral[skip] = all_kept_region(rng, traffic)
+
+        # Kept neutrals on both sides of the event boundary
+        last = neutral[-1].words
+        neutral[0].words[0] = with_pt(neutral[0].words[0], kept_pt(rng))
+        last[-1] = with_pt(last[-1], kept_pt(rng))
+        taken = {(0, 0), (model.REGIONS - 1, len(last) - 1)}
+
+        values = [(lane, pt) for lane in (0, 1) for pt in (KEEP_THRESHOLD, KEEP_THRESHOLD - 1, PT_MAX)]
+        values += [(lane, KEEP_THRESHOLD ^ (1 << bit)) for lane in (0, 1) for bit in range(event, 14, KEEP_EVENTS)]
+        place_keep_values(rng, neutral, values, skip, taken)
+
+        send_event(case.charged, KEEP_FIRST + event, charged)
+        send_event(case.neutral, KEEP_FIRST + event, neutral)
+
+    # The tally is made once, by the check, and read by the notes
+    outcome = {}
+
+    def check(run):
+        errors, outcome["lines"] = keep_tally(run)
+        return errors
+
+    case.checks.append(("hard-neutral keep", check))
+    case.notes = [lambda run, line=line: outcome["lines"][line] for line in range(3)]
+    case.reports = list(case.notes)
+    return case
+
+
+# ----------------------------------------------------------------------------
 # Checks on the model's result
 # ----------------------------------------------------------------------------
 
@@ -1120,6 +1227,85 @@ def neutral_results(run):
                 yield position, index % 2, neutral, total, alpha, weight_class, address
 
 
+def keep_tally(run):
+    # Every output word against the keep rule, and what the case holds
+    config = run.config
+    threshold = config.pt_keep
+    neighbours = {threshold ^ (1 << bit) for bit in range(14)}
+    errors = []
+    seen = Counter()
+    neighbours_seen = set()
+    for event, (charged_event, neutral_event) in enumerate(zip(run.charged.events, run.neutral.events)):
+        for position in range(model.REGIONS):
+            tile_slots = model.load_tiles(charged_event.regions[position])
+            band = model.eta_band(position, config)
+            sent = 2 * len(neutral_event.regions[position])
+            whole = (event, position) == KEEP_REGION
+            for index, word in enumerate(model.region_words(neutral_event.regions[position])):
+                lane = index % 2
+                beat = run.output[(event * model.REGIONS + position) * FULL_REGION + index // 2]
+                result = (beat.data >> (64 * lane)) & model.WORD_MASK
+                neutral = model.decode_neutral(word)
+                name = f"event {event} region {position} word {index}"
+
+                # Empty slots
+                if neutral.pt == 0:
+                    seen[f"empty {lane}"] += 1
+                    seen["padding"] += index >= sent
+                    seen[f"whole empty {lane}"] += whole
+                    if result != model.empty_output_word(neutral_event.number):
+                        errors.append(f"{name}: empty slot leaves as {result:016x}")
+                    continue
+
+                # Filled slots
+                alpha = model.alpha_code(neutral_sum(word, tile_slots, config))
+                weight_class = 4 * band + model.pt_band(neutral.pt, config)
+                address = model.weight_address(alpha, weight_class, config)
+                weight = model.weight_lookup(address, lane, band, config)
+                keep = neutral.pt >= threshold
+                if keep:
+                    wanted = (neutral.pt, 255, 1)
+                else:
+                    wanted = ((neutral.pt * weight) >> 8, weight, 0)
+                leaving = (result & PT_MAX, (result >> 38) & 0xFF, (result >> 34) & 1)
+                if leaving != wanted:
+                    errors.append(f"{name}: pT, weight and flag {leaving}, expected {wanted}")
+                if whole and not keep:
+                    errors.append(f"{name}: pT {neutral.pt} in the region that keeps every neutral")
+
+                seen[f"kept {lane}"] += keep
+                seen[f"at {lane}"] += neutral.pt == threshold
+                seen[f"below {lane}"] += neutral.pt == threshold - 1
+                seen[f"largest {lane}"] += neutral.pt == PT_MAX
+                seen["whole filled"] += whole
+                seen["kept, map weight below 255"] += keep and weight < 255
+                seen["not kept, weight 255"] += not keep and weight == 255
+                seen["not kept, input bit 34"] += not keep and (word >> 34) & 1
+                if neutral.pt in neighbours:
+                    neighbours_seen.add((lane, neutral.pt))
+
+    # Contents the case must hold
+    wanted_counts = [f"{kind} {lane}" for kind in ("empty", "whole empty", "kept", "at", "below", "largest")
+                     for lane in (0, 1)]
+    wanted_counts += ["whole filled", "kept, map weight below 255", "not kept, weight 255", "not kept, input bit 34"]
+    errors += [f"no {name}" for name in wanted_counts if not seen[name]]
+    if len(neighbours_seen) != 2 * len(neighbours):
+        errors.append(f"{len(neighbours_seen)} of {2 * len(neighbours)} one-bit neighbours of PT_KEEP")
+
+    lines = [
+        f"PT_KEEP {threshold} ({threshold:#06x}), lanes 0/1: kept {seen['kept 0']}/{seen['kept 1']}, "
+        f"at PT_KEEP {seen['at 0']}/{seen['at 1']}, one below {seen['below 0']}/{seen['below 1']}, "
+        f"at 16383 {seen['largest 0']}/{seen['largest 1']}, "
+        f"one-bit neighbours {len(neighbours_seen)} of {2 * len(neighbours)}",
+        f"event {KEEP_FIRST + KEEP_REGION[0]:#04x} region {KEEP_REGION[1]} keeps all {seen['whole filled']} "
+        f"filled slots and holds {seen['whole empty 0']}/{seen['whole empty 1']} empty, "
+        f"empty slots {seen['empty 0']}/{seen['empty 1']} with {seen['padding']} of padding",
+        f"not kept at weight 255 {seen['not kept, weight 255']}, kept at map weight below 255 "
+        f"{seen['kept, map weight below 255']}, not kept with input bit 34 set {seen['not kept, input bit 34']}",
+    ]
+    return errors, lines
+
+
 def coverage_framing_edges(run):
     config = run.config
     seen = Counter()
@@ -1226,7 +1412,8 @@ def write_case(out, case):
     write_hex(directory / "info.hex", case.name,
               "charged beats, neutral beats, events, expected beats",
               [len(case.charged), len(case.neutral), events, len(run.output)], 8,
-              notes=[f"counted drops at C = 6: charged {run.charged.dropped}, neutral {run.neutral.dropped}"])
+              notes=[f"counted drops at C = 6: charged {run.charged.dropped}, neutral {run.neutral.dropped}"]
+              + [note(run) for note in case.notes])
 
     # Read back through the model's own file reader
     readback, beats = model.check_case(directory, model.CHARGED_PER_TILE)
@@ -1244,7 +1431,8 @@ def main():
     arguments = parser.parse_args()
     if model.table_mismatches():
         raise SystemExit("model tables differ from the printed values; run puppi_model.py --check")
-    for build in (workload_case, single_case, random_case, framing_case, defaults_case, pair_units_case):
+    for build in (workload_case, single_case, random_case, framing_case, defaults_case, pair_units_case,
+                  keep_case):
         print(write_case(arguments.out, build()))
 
 

@@ -25,6 +25,7 @@ WORDS_PER_REGION  = 48
 TILES             = 8
 CHARGED_PER_TILE  = 6
 CLASSES           = 16
+KEEP_WEIGHT       = 255
 MAP_WORDS         = 256
 WORD_MASK         = (1 << 64) - 1
 
@@ -178,6 +179,13 @@ class Neutral:
     particle: int
 
 
+def neutral_input_word(pt, eta, phi, particle):
+    return (pt & PT_MASK
+            | unsigned(eta, ANGLE_BITS) << 14
+            | unsigned(phi, ANGLE_BITS) << 24
+            | (particle & 7) << 35)
+
+
 def decode_neutral(word):
     return Neutral(
         pt=word & PT_MASK,
@@ -267,16 +275,23 @@ def weighted_pt(pt, weight):
     return (pt * weight) >> 8
 
 
+def kept(pt, config):
+    # Hard-neutral keep, off while PT_KEEP is 0
+    return config.pt_keep != 0 and pt >= config.pt_keep
+
+
 # ----------------------------------------------------------------------------
 # Output word
 # ----------------------------------------------------------------------------
 
-def output_word(neutral, weight, alpha, event_number):
-    return (weighted_pt(neutral.pt, weight)
+def output_word(neutral, weight, alpha, event_number, keep=False):
+    # A kept neutral leaves with its own pT and weight 255, and bit 34 set
+    return ((neutral.pt if keep else weighted_pt(neutral.pt, weight))
             | unsigned(neutral.eta, ANGLE_BITS) << 14
             | unsigned(neutral.phi, ANGLE_BITS) << 24
+            | int(keep) << 34
             | neutral.particle << 35
-            | weight << 38
+            | (KEEP_WEIGHT if keep else weight) << 38
             | unsigned(alpha, LOG_BITS) << 46
             | (event_number & 0x1F) << 59)
 
@@ -295,7 +310,7 @@ def weighted_neutral(word, tile_slots, position, lane, event_number, config):
     weight_class = 4 * band + pt_band(neutral.pt, config)
     address = weight_address(alpha, weight_class, config)
     weight = weight_lookup(address, lane, band, config)
-    return output_word(neutral, weight, alpha, event_number)
+    return output_word(neutral, weight, alpha, event_number, kept(neutral.pt, config))
 
 
 # ----------------------------------------------------------------------------
@@ -306,6 +321,7 @@ ADDRESS_DR2_MIN   = 0x020
 ADDRESS_DR2_MAX   = 0x024
 ADDRESS_PT_BAND   = 0x028
 ADDRESS_ETA_BANDS = 0x034
+ADDRESS_PT_KEEP   = 0x038
 ADDRESS_MEDIAN    = 0x040
 ADDRESS_RMS_INV   = 0x080
 ADDRESS_WMAP      = (0x400, 0x800)
@@ -317,15 +333,22 @@ class Config:
     dr2_max:    int = 4727
     pt_band:    list = field(default_factory=lambda: [8, 20, 40])
     eta_bands:  int = 0
+    pt_keep:    int = 0
     median:     list = field(default_factory=lambda: [0] * CLASSES)
     rms_inv:    list = field(default_factory=lambda: [64] * CLASSES)
     weight_map: list = field(default_factory=lambda: [[0] * MAP_WORDS, [0] * MAP_WORDS])
 
     def register_values(self):
-        # (address, data) of every idle register except the weight maps
+        # (address, data) of the idle registers, without the weight maps
         values = [(ADDRESS_DR2_MIN, self.dr2_min), (ADDRESS_DR2_MAX, self.dr2_max)]
         values += [(ADDRESS_PT_BAND + 4 * i, self.pt_band[i]) for i in range(3)]
         values.append((ADDRESS_ETA_BANDS, self.eta_bands))
+
+        # PT_KEEP is written only when set. At 0, its reset value, a case
+        # also runs on release 1.1, where 0x038 is unmapped.
+        if self.pt_keep:
+            values.append((ADDRESS_PT_KEEP, self.pt_keep))
+
         values += [(ADDRESS_MEDIAN + 4 * k, unsigned(self.median[k], LOG_BITS)) for k in range(CLASSES)]
         values += [(ADDRESS_RMS_INV + 4 * k, self.rms_inv[k]) for k in range(CLASSES)]
         return values
@@ -338,6 +361,7 @@ class Config:
         assert 0 <= self.dr2_min < 1 << 17 and 0 <= self.dr2_max < 1 << 17
         assert all(0 <= threshold <= PT_MASK for threshold in self.pt_band)
         assert 0 <= self.eta_bands < 1 << 12
+        assert 0 <= self.pt_keep <= PT_MASK
         assert all(-4096 <= median < 4096 for median in self.median)
         assert all(0 <= rms < 1024 for rms in self.rms_inv)
         assert all(0 <= word < 1 << 32 for lane in self.weight_map for word in lane)
@@ -352,6 +376,8 @@ def apply_register_write(config, address, data):
         config.pt_band[(address - ADDRESS_PT_BAND) // 4] = data & PT_MASK
     elif address == ADDRESS_ETA_BANDS:
         config.eta_bands = data & 0xFFF
+    elif address == ADDRESS_PT_KEEP:
+        config.pt_keep = data & PT_MASK
     elif ADDRESS_MEDIAN <= address < ADDRESS_MEDIAN + 4 * CLASSES:
         config.median[(address - ADDRESS_MEDIAN) // 4] = signed(data, LOG_BITS)
     elif ADDRESS_RMS_INV <= address < ADDRESS_RMS_INV + 4 * CLASSES:
@@ -575,6 +601,66 @@ def print_table(title, values):
         print(f"  {16 * row:2d}..{16 * row + 15:2d}  " + " ".join(f"{v:3d}" for v in values[16 * row:16 * row + 16]))
 
 
+def keep_mismatches():
+    failures = []
+
+    # PT_KEEP field and reset value
+    config = Config()
+    if config.pt_keep != 0:
+        failures.append(f"PT_KEEP resets to {config.pt_keep}")
+    apply_register_write(config, ADDRESS_PT_KEEP, 0xFFFFFFFF)
+    if config.pt_keep != PT_MASK:
+        failures.append(f"PT_KEEP takes {config.pt_keep:#x} from a write of all ones")
+
+    # Lone neutrals without charged pairs read map word 0, which holds
+    # weight 255 in lane 0 and 64 in lane 1
+    tile_slots = [[] for _ in range(TILES)]
+    lane_weights = (255, 64)
+    config.weight_map[0][0] = lane_weights[0]
+    config.weight_map[1][0] = lane_weights[1]
+    threshold = 6760
+    event_number = 0x15
+    cases = [
+        (threshold,     0, threshold, True),
+        (threshold,     1, threshold, True),
+        (threshold - 1, 0, threshold, False),
+        (threshold - 1, 1, threshold, False),
+        (threshold + 1, 1, threshold, True),
+        (PT_MASK,       0, threshold, True),
+        (PT_MASK,       1, threshold, True),
+        (PT_MASK,       0, 0,         False),
+        (PT_MASK,       1, PT_MASK,   True),
+        (1,             0, 1,         True),
+        (1,             1, 0,         False),
+    ]
+    for pt, lane, setting, keep in cases:
+        config.pt_keep = setting
+        word = neutral_input_word(pt, -317, 402, 5)
+        result = weighted_neutral(word, tile_slots, 0, lane, event_number, config)
+        neutral = decode_neutral(word)
+        plain = output_word(neutral, lane_weights[lane], ALPHA_EMPTY, event_number)
+        if keep:
+            wanted = (plain & ~(PT_MASK | 1 << 34 | 0xFF << 38)) | pt | 1 << 34 | KEEP_WEIGHT << 38
+        else:
+            wanted = plain
+        if result != wanted:
+            failures.append(f"pT {pt} lane {lane} PT_KEEP {setting}: {result:016x}, expected {wanted:016x}")
+
+    # An empty slot is never kept
+    config.pt_keep = 1
+    empty = weighted_neutral(neutral_input_word(0, 12, -9, 3), tile_slots, 0, 0, event_number, config)
+    if empty != empty_output_word(event_number):
+        failures.append(f"empty slot with PT_KEEP 1: {empty:016x}")
+
+    # The output stage decides again on the entry's stored pT. That holds
+    # because a weighted pT, at most (pT x 255) >> 8, is below the pT itself.
+    for pt in range(1, PT_MASK + 1):
+        if weighted_pt(pt, KEEP_WEIGHT) >= pt:
+            failures.append(f"weighted pT of {pt} at weight 255 is not below it")
+            break
+    return failures
+
+
 def self_check():
     print_table("B[k] = ceil(256 (2^(k/64) - 1))", FRACTION_BOUND)
     print_table("A(f) = floor(256 x 2^(f/64))", ANTILOG_MANTISSA)
@@ -594,7 +680,12 @@ def self_check():
     for failure in failures:
         print("MISMATCH " + failure)
     print("tables FAIL" if failures else "tables PASS")
-    return 1 if failures else 0
+
+    keep_failures = keep_mismatches()
+    for failure in keep_failures:
+        print("MISMATCH " + failure)
+    print("keep rule FAIL" if keep_failures else "keep rule PASS")
+    return 1 if failures or keep_failures else 0
 
 
 def main():
