@@ -18,6 +18,7 @@ include flow/views.mk
 include flow/measure.mk
 include flow/checks.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 # ----------------------------------------------------------------------------
 # Model and cases
@@ -80,14 +81,14 @@ early-top: build/puppi_top/1_synth.v
 # ----------------------------------------------------------------------------
 
 ci:
-	scripts/run_tests.sh model-check cases-check bench-top bench-tile coverage mutants prove-mutants \
+	scripts/run_tests.sh model-check cases-check bench-top bench-tile bench-eco coverage mutants prove-mutants \
 	  puppi_tile-place puppi_tile-check-floorplan early-tile early-top
 
 # Every level to GDS, the command on each, then the project's own checks.
 # Each step runs even when an earlier one failed, and the summary line
 # counts the failures.
 signoff:
-	scripts/run_tests.sh puppi_tile-views puppi_top signoff-tile signoff-top \
+	scripts/run_tests.sh puppi_tile-views puppi_top puppi_top_eco signoff-tile signoff-top signoff-eco \
 	  measure puppi_tile-measure-power puppi_top-measure-power \
 	  four-state-rtl four-state-netlist puppi_tile-scan-shift puppi_top-scan-shift
 

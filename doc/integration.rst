@@ -17,6 +17,8 @@ and the interface, and are not repeated here.
 
 Every figure below names the run that produced it. Both levels come from
 run 43, the clean build of release 1.1, which gave SIGNOFF PASS on both.
+Release 1.2 adds the hard-neutral keep to the top (section "Release 1.2"),
+and its own figures are not given yet.
 The SRAM macros are the kit's abstract ``fakeram_256x64`` and
 ``fakeram7_256x32`` models, whose timing and power exist at the typical
 corner only. Figures that rest on them are marked as estimates.
@@ -368,8 +370,8 @@ Step   Action
 1      Release both resets as above.
 2      Read ``RSTAT`` until bit 0 is 0. A core-domain access before then ends
        in ``apb_pslverr``.
-3      Write ``DR2_MIN``, ``DR2_MAX``, ``PT_BAND0`` to ``PT_BAND2`` and
-       ``ETA_BANDS`` where their reset values do not suit.
+3      Write ``DR2_MIN``, ``DR2_MAX``, ``PT_BAND0`` to ``PT_BAND2``,
+       ``ETA_BANDS`` and ``PT_KEEP`` where their reset values do not suit.
 4      Write the tables ``MEDIAN[0]`` to ``MEDIAN[15]`` and ``RMS_INV[0]`` to
        ``RMS_INV[15]``.
 5      Write the weight maps ``WMAP0[0]`` to ``WMAP0[255]`` and ``WMAP1[0]``
@@ -537,6 +539,44 @@ lumped load on the pin, so a long port net (``apb_paddr[10]`` holds
 35.5 fF) may then differ by several ps. The resets' arcs stay as
 ``write_timing_model`` gives them, because a ``set_max_delay`` bounds their
 paths rather than a clock.
+
+Release 1.2
+===========
+
+Release 1.2 keeps every neutral whose pT reaches the threshold
+``PT_KEEP`` (specification, "Hard-neutral keep"). It is built as an ECO on
+release 1.1's routed top, and the tile is unchanged.
+
+Programming the keep
+--------------------
+
+``PT_KEEP`` (offset 0x038) holds the threshold in bits 13:0, in the pT
+format of 0.25 GeV per count. It is written in step 3 of "Configuration",
+only while the engine is idle. A write while the engine is enabled or not
+idle ends in ``apb_pslverr`` and has no effect. The value 0 disables the
+keep, and it is the reset value, so software written for release 1.1 runs
+unchanged. A core reset clears ``PT_KEEP`` to 0, so unlike the weight maps
+it must be written again after a core reset alone.
+
+Output to the jet stage
+-----------------------
+
+A kept neutral reaches the jet stage with bit 34 set, weight 255 in bits
+45:38 and its pT unweighted in bits 13:0. Its α, η, φ, particle id and
+event number are given as for any other neutral. Every other word is as in
+release 1.1, with bit 34 clear. A jet stage built for release 1.1, which
+treats bit 34 as reserved, sees it set only when ``PT_KEEP`` is not zero.
+The cycle timing of the output stream is unchanged.
+
+Physical figures
+----------------
+
+The sustained workload that gives the power figures leaves ``PT_KEEP`` at
+0, so no neutral is kept in it.
+
+The outline, pin, timing, power and IR-drop figures of release 1.2 will be
+given here from its own run. Until then, every figure in this document is
+release 1.1's (run 43) and does not describe release 1.2.
 
 Known limits
 ============

@@ -94,20 +94,26 @@ A word with pT of zero is an empty slot.
 Output words
 ------------
 
+The output words use the layout below. A neutral is kept when ``PT_KEEP``
+is not zero and its pT is at least ``PT_KEEP`` (specification, "Hard-neutral
+keep").
+
 ==========  ====================================================
 Bits        Weighted neutral word
 ==========  ====================================================
-13:0        weighted pT, (pT x w) >> 8
+13:0        weighted pT, (pT x w) >> 8, or the pT of a kept
+            neutral
 23:14       η
 33:24       φ
-34          zero
+34          kept: 1 for a kept neutral, else 0
 37:35       particle id
-45:38       weight w
+45:38       weight w, 255 for a kept neutral
 58:46       α, signed 13-bit code in 1/64
 63:59       event number, bits 4:0
 ==========  ====================================================
 
-An empty slot leaves with every field zero except bits 63:59. The event
+Bit 34 was reserved and zero until release 1.2. An empty slot is never kept
+and leaves with every field zero except bits 63:59. The event
 number is the one carried by the neutral stream's ``first`` beat, which
 alignment makes equal to the charged stream's. Every region
 leaves as exactly 24 beats, with ``jet_last`` on the 24th, and every event
@@ -262,6 +268,7 @@ Offset     Name             Access    Domain    Reset       Fields
 0x02C      ``PT_BAND1``     RW idle   core      20          13:0 pT threshold
 0x030      ``PT_BAND2``     RW idle   core      40          13:0 pT threshold
 0x034      ``ETA_BANDS``    RW idle   core      0           position p in bits 2p+1:2p
+0x038      ``PT_KEEP``      RW idle   core      0           13:0 pT threshold of the hard-neutral keep, 0 disables it
 0x040+4k   ``MEDIAN[k]``    RW idle   core      0           12:0 signed 7.6, k = 0 .. 15
 0x080+4k   ``RMS_INV[k]``   RW idle   core      64          9:0 unsigned 4.6, k = 0 .. 15
 0x400+4a   ``WMAP0[a]``     RW idle   core      --          lane 0 weight-map word, a = 0 .. 255, byte h for η band h
@@ -270,6 +277,10 @@ Offset     Name             Access    Domain    Reset       Fields
 
 ``STATUS.IDLE`` is 1 when ``CTRL.ENABLE`` is 0, the drain is complete, no
 region is held or in flight, and every output beat has been accepted.
+
+``PT_KEEP`` is new in release 1.2. In release 1.1 the offset 0x038 is not
+in the map, and with ``PT_KEEP`` at 0 the ports of release 1.2 behave as
+those of release 1.1 in every other respect.
 
 Outcomes of accesses
 --------------------
@@ -338,7 +349,8 @@ Event                                 Seen at the ports
                                       its crossing completes in the core on
                                       its own
 ``presetn`` low                       no APB transfer completes; the core
-                                      and its streams run on
+                                      and its streams run on, and the
+                                      core-domain registers are not reset
 ====================================  =======================================
 
 Minimum reset lengths are 4 ``pclk`` periods and 16 ``clk`` periods for

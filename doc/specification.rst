@@ -77,8 +77,9 @@ Unit                   Level   Function
                                scaling, weight-map address
 ``weight_lookup``      top     Two 256x32 weight-map macros, one per lane
 ``completion_buffer``  top     Holds each in-flight neutral's own fields,
-                               joins the weight, drives the output stream,
-                               returns credits
+                               joins the weight, applies the hard-neutral
+                               keep, drives the output stream, returns
+                               credits
 ``apb_config``         top     APB slave, crossing into the core domain,
                                registers and tables
 ``reset_sync``         both    Reset synchronizer
@@ -218,6 +219,9 @@ For the sum S of a neutral:
 7. The weight w is byte h of the word at that address in the weight map of
    the neutral's lane (bits 8h+7 .. 8h).
 8. The weighted pT is (pT x w) >> 8.
+
+A neutral kept by ``PT_KEEP`` leaves with w = 255 and its own pT in place of
+steps 7 and 8 (section "Hard-neutral keep").
 
 A neutral with pT of zero is an empty slot. It leaves as a word whose fields
 are all zero except the event number bits.
@@ -702,6 +706,83 @@ Changes since the freeze:
   24.5% of the pair cycles are within the distance limits on a filled
   primary-vertex slot and 5.5% add a term. No stage is added or removed, so
   every cycle count stays as it was.
+
+Hard-neutral keep
+=================
+
+Pileup neutrals are soft, while a hard neutral that the weight map turns
+down is lost to the jet energy. Release 1.2 therefore keeps every neutral
+whose pT reaches a programmable threshold, whatever its α. The threshold is
+the idle register ``PT_KEEP``, in the pT format (0.25 GeV). Its reset value
+is 0, which disables the rule, and release 1.1's behaviour is the case
+``PT_KEEP`` = 0.
+
+Rule
+----
+
+When ``PT_KEEP`` is not zero, a neutral with pT >= ``PT_KEEP`` is kept. A
+kept neutral leaves with weight 255, a weighted pT equal to its own pT
+rather than (pT x 255) >> 8, and bit 34 of its output word set. Its α, η,
+φ, particle id and event number are the same as in release 1.1. Every other
+neutral leaves exactly as in release 1.1, with bit 34 clear. An empty slot
+has a pT of 0 and is therefore never kept. The two lanes apply the rule
+independently.
+
+``PT_KEEP`` is held in ``apb_config`` by the block ``pt_keep_register``,
+behind its own clock gate, and is cleared by the synchronous core reset,
+like the pT band thresholds. The block also gives the register's read-back
+and a flag that the threshold is not zero. It changes only while the engine
+is idle, so no neutral in flight sees it change.
+
+Decision in the completion buffer
+---------------------------------
+
+The rule is applied twice in the completion buffer, each time by a
+``keep_compare`` block, one for each lane. The table below gives the cycles
+for a neutral read from the buffer in cycle t, counted as in section
+"Latency".
+
+=========  ==================================================================
+Cycle      Step
+=========  ==================================================================
+t + 26     Join cycle. The pT fetched for the joining entry (``fetch_pt``, a
+           register) is compared with ``PT_KEEP``.
+t + 27     Partial product register. For a kept neutral it takes the pT in
+           place of pT x w: bits 12:0 go to bits 20:8 of the sum row, bit 13
+           to bit 21 of the carry row, the rest of the carry row is cleared
+           and the low sum bits are left as they are, since they can't carry
+           into the weighted field. Bit 21 of the sum row is zero for any
+           pT x w.
+t + 28     Output register. Bit 34 and the forced weight come from the rule
+           applied to the leaving weighted pT.
+=========  ==================================================================
+
+The entry and the output bypass therefore receive the pT itself as the
+weighted pT of a kept neutral, and no flag is stored in the entries. A kept
+neutral leaves with its pT, which is at least ``PT_KEEP``. Any other neutral
+has a pT below ``PT_KEEP`` and leaves with (pT x w) >> 8, which is at most
+its pT because w is at most 255, so it stays below ``PT_KEEP``. The rule
+applied to the leaving pT marks exactly the kept neutrals, whether the beat
+leaves from its entry or through the bypass.
+
+The first compare is made after the fetch register rather than ahead of it
+for timing. In release 1.1 at SS (run 43), the inputs of the fetch register
+had 6.1 ps of slack and those of the product register at least 234.7 ps.
+The second compare lies after the bypass sum, whose path to
+``jet_data[13]`` had 207.5 ps, and ahead of the weight and bit 34 of the
+output register.
+
+No cycle count changes. Buffer read to output stays 28 cycles and the
+credit return 3 cycles, the rules of the interface's "Neutral buffer reads"
+hold as they are, and one region still leaves every 24 cycles.
+
+Build as an ECO
+---------------
+
+Release 1.2 is built as an ECO on release 1.1's routed top, and ``rtl/``
+stays as release 1.1's. ``make`` applies the RTL patch in ``eco/`` to a copy
+under ``build/eco``, and the ECO is signed off under its own configuration
+as design ``puppi_top_eco``.
 
 Sizing parameter
 ================

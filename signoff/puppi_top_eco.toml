@@ -1,0 +1,145 @@
+# ============================================================================
+# puppi_top_eco.toml  Sign-off configuration of the top-level ECO
+# ============================================================================
+
+include = ["signoff/puppi_top.limits.toml", "signoff/puppi_top.bumps.toml"]
+design  = "designs/puppi_top_eco.json"
+patience = 4
+
+[files]
+synth = "build/puppi_top_eco/1_synth.v"
+odb   = "build/puppi_top_eco/6_final.odb"
+gds   = "build/puppi_top_eco/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/puppi_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/puppi_top.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros and the hardened tile
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "puppi_tile"
+lef  = "build/puppi_tile/puppi_tile.lef"
+gds  = "build/puppi_tile/6_final.gds"
+lib  = { slow = "build/puppi_tile/puppi_tile_slow.lib", typical = "build/puppi_tile/puppi_tile_typical.lib", fast = "build/puppi_tile/puppi_tile_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Ports that the locked budgets leave out
+# ----------------------------------------------------------------------------
+# Scan data in mode func, and the clock, reset and test pins, take the core
+# budgets; every port takes half the shift period in mode shift.
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.424]
+output_ns = [0.0, 0.377]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.424]
+output_ns = [0.0, 0.377]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+# ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+# Reserved fields of the ports' words, from the interface's word layouts
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are 32-bit words on word addresses, so the byte offset is ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "rgn_chg_data[35]", "rgn_chg_data[36]", "rgn_chg_data[37]", "rgn_chg_data[38]", "rgn_chg_data[39]",
+  "rgn_chg_data[40]", "rgn_chg_data[41]", "rgn_chg_data[42]", "rgn_chg_data[43]", "rgn_chg_data[44]",
+  "rgn_chg_data[45]", "rgn_chg_data[46]", "rgn_chg_data[47]", "rgn_chg_data[48]", "rgn_chg_data[49]",
+  "rgn_chg_data[50]", "rgn_chg_data[51]", "rgn_chg_data[52]", "rgn_chg_data[53]", "rgn_chg_data[54]",
+  "rgn_chg_data[55]",
+]
+reason = "bits 55:35 of the charged word in lane 0 are reserved"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "rgn_chg_data[99]", "rgn_chg_data[100]", "rgn_chg_data[101]", "rgn_chg_data[102]", "rgn_chg_data[103]",
+  "rgn_chg_data[104]", "rgn_chg_data[105]", "rgn_chg_data[106]", "rgn_chg_data[107]", "rgn_chg_data[108]",
+  "rgn_chg_data[109]", "rgn_chg_data[110]", "rgn_chg_data[111]", "rgn_chg_data[112]", "rgn_chg_data[113]",
+  "rgn_chg_data[114]", "rgn_chg_data[115]", "rgn_chg_data[116]", "rgn_chg_data[117]", "rgn_chg_data[118]",
+  "rgn_chg_data[119]", "rgn_chg_data[120]", "rgn_chg_data[121]", "rgn_chg_data[122]", "rgn_chg_data[123]",
+  "rgn_chg_data[124]", "rgn_chg_data[125]", "rgn_chg_data[126]", "rgn_chg_data[127]",
+]
+reason = "bits 55:35 of the charged word in lane 1 are reserved, and so is its event-number byte, which only lane 0 carries"
+
+# ----------------------------------------------------------------------------
+# Crossings between clk and pclk
+# ----------------------------------------------------------------------------
+# Configuration crosses with a four-phase request and acknowledge, and its
+# fields stay still from before the request until the acknowledge falls
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_config.request_reg", "u_apb_config.acknowledge_reg"]
+reason = "the request and the acknowledge each cross through a sync_2ff"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "the core reset is synchronized by a reset_sync in each clock domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+modes  = ["func"]
+reason = "the APB reset is synchronized by a reset_sync on pclk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_config.request_write_reg", "u_apb_config.request_wdata[*]_reg", "u_apb_config.request_index[*]_reg"]
+reason = "held from before the request; the core takes them through u_capture_gate, enabled by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_config.response_rdata[*]_reg", "u_apb_config.response_error_reg"]
+reason = "held from the acknowledge until the request falls; apb_prdata and apb_pslverr take them on the synchronized acknowledge"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { test_se = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+reason = "scan flops and chains are inserted after synthesis; the RTL drives scan_out low"
