@@ -54,9 +54,9 @@
 +    write_expect(ADDR_PT_KEEP, 32'hC3A5_2B5D, 1'b0, "idle write");
 +    read_expect(ADDR_PT_KEEP, 32'h2B5D, 1'b0, "PT_KEEP read back");
 +
-+    // The reset runs at speed, because its minimum length is set in clk
-+    // periods as well as in pclk periods. It must clear PT_KEEP, and the
-+    // restart writes the case's registers again.
++    // The core reset is made at speed, since rst_min_ns would fall short of
++    // 16 periods of the slower configuration clock. It clears PT_KEEP, and
++    // the restart writes the case's registers again.
      core_clock_at_speed();
 -    enable_engine();
 +    core_reset_pulse();

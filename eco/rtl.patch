@@ -182,14 +182,13 @@ diff -ruN a/rtl/completion_buffer.sv b/rtl/completion_buffer.sv
 diff -ruN a/rtl/keep_compare.sv b/rtl/keep_compare.sv
 --- a/rtl/keep_compare.sv
 +++ b/rtl/keep_compare.sv
-@@ -0,0 +1,17 @@
+@@ -0,0 +1,35 @@
 +// ============================================================================
 +// keep_compare.sv  Hard-neutral keep rule on one pT
 +// ============================================================================
 +
-+// Synthesized as a block of its own, so that the logic around each compare
-+// keeps the structure that release 1.1 was routed with
-+(* keep_hierarchy *)
++// The compare is a tree of greater and equal pairs rather than a carry
++// chain, since at the output register it follows the entry read
 +module keep_compare (
 +  input  logic [13:0] pt,
 +  input  logic [13:0] threshold,
@@ -197,7 +196,26 @@ diff -ruN a/rtl/keep_compare.sv b/rtl/keep_compare.sv
 +  output logic        keep
 +);
 +
-+  assign keep = enabled & (pt >= threshold);
++  // Bit pairs, padded to 16 with equal bits
++  logic [15:0] greater [5];
++  logic [15:0] equal   [5];
++
++  assign greater[0] = {2'b00, pt & ~threshold};
++  assign equal[0]   = {2'b11, ~(pt ^ threshold)};
++
++  // Each level joins neighbouring spans, the upper one first
++  for (genvar level = 0; level < 4; level++) begin : g_level
++    localparam int SPANS = 16 >> (level + 1);
++    for (genvar span = 0; span < SPANS; span++) begin : g_span
++      assign greater[level + 1][span] = greater[level][2 * span + 1]
++                                      | (equal[level][2 * span + 1] & greater[level][2 * span]);
++      assign equal[level + 1][span]   = equal[level][2 * span + 1] & equal[level][2 * span];
++    end
++    assign greater[level + 1][15:SPANS] = '0;
++    assign equal[level + 1][15:SPANS]   = '0;
++  end
++
++  assign keep = enabled & (greater[4][0] | equal[4][0]);
 +
 +endmodule
 diff -ruN a/rtl/pt_keep_register.sv b/rtl/pt_keep_register.sv

@@ -1,0 +1,58 @@
+# ============================================================================
+# eco.mk  Hard-neutral keep ECO on release 1.1's routed top
+# ============================================================================
+
+# Include after flow.mk, whose stage rules build the start database
+ECO_PATCHES := eco/rtl.patch eco/puppi_tb.patch
+ECO_SOURCES := $(wildcard rtl/*.sv) tb/puppi_tb.sv
+
+.PHONY: eco-sources puppi_top_eco bench-eco signoff-eco early-eco
+
+# ----------------------------------------------------------------------------
+# Patched copy of the RTL and the bench
+# ----------------------------------------------------------------------------
+# The copy is written again when the content of a source or a patch changes
+build/eco/.inputs: FLOW_ALWAYS
+	@mkdir -p build/eco
+	@sha256sum $(ECO_SOURCES) $(ECO_PATCHES) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "eco: sources changed"; fi
+
+build/eco/.patched: build/eco/.inputs
+	rm -rf build/eco/rtl build/eco/tb
+	cp -r rtl tb build/eco/
+	cd build/eco && for file in $(ECO_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/$$file || exit 1; done
+	touch $@
+
+eco-sources: build/eco/.patched
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched top and the ECO stage
+# ----------------------------------------------------------------------------
+# The flattened copy of the netlist is what the patch is found from
+ECO_SETUP := flow/puppi_top/setup.tcl flow/puppi_top_eco/setup.tcl
+ECO_RTL   := $(shell tclsh flow/lib/setting.tcl puppi_top_eco rtl_files)
+ECO_FLAT   = $(YOSYS) -q -p "read_verilog build/puppi_top_eco/1_synth.v; hierarchy -top puppi_top; flatten; \
+  write_verilog -noattr build/puppi_top_eco/1_synth_flat.v"
+
+$(eval $(call flow_stage,puppi_top_eco,synth,1_synth.v,build/eco/.patched,\
+  $(FLOW_LIB)/synth.tcl $(FLOW_LIB)/platform.tcl $(ECO_SETUP) $(ECO_RTL),\
+  $(YOSYS_VERSION),$(YOSYS) -c $(FLOW_LIB)/synth.tcl && $(ECO_FLAT)))
+
+$(eval $(call flow_stage,puppi_top_eco,eco,6_final.odb,build/puppi_top_eco/1_synth.v,\
+  build/puppi_top/6_final.odb $(FLOW_COMMON) $(FLOW_LIB)/eco_logic.tcl $(FLOW_LIB)/eco_patch.py \
+  $(FLOW_LIB)/stream.py $(ECO_SETUP) $(puppi_top_sdc) $(puppi_top_views),\
+  $(OPENROAD_VERSION),$(call run_openroad,eco_logic)))
+
+puppi_top_eco: puppi_top_eco-eco
+
+# ----------------------------------------------------------------------------
+# Sign-off of the ECO
+# ----------------------------------------------------------------------------
+bench-eco: build/eco/.patched
+	$(SIGNOFF) run signoff/puppi_top_eco.toml -j $(JOBS) --only lock,design,bench --out build/signoff/puppi_top_eco.bench
+
+early-eco: build/puppi_top_eco/1_synth.v
+	$(SIGNOFF) run signoff/puppi_top_eco.toml -j $(JOBS) --early build/puppi_top_eco/1_synth.v --out build/signoff/puppi_top_eco.early
+
+signoff-eco: build/puppi_top_eco/6_final.odb
+	$(SIGNOFF) run signoff/puppi_top_eco.toml -j $(JOBS) --record --out build/signoff/puppi_top_eco
