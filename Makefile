@@ -90,7 +90,8 @@ ci:
 signoff:
 	scripts/run_tests.sh puppi_tile-views puppi_top puppi_top_eco signoff-tile signoff-top signoff-eco \
 	  measure puppi_tile-measure-power puppi_top-measure-power \
-	  four-state-rtl four-state-netlist puppi_tile-scan-shift puppi_top-scan-shift
+	  four-state-rtl four-state-netlist puppi_tile-scan-shift puppi_top-scan-shift \
+	  measure-eco puppi_top_eco-measure-power four-state-rtl-eco four-state-netlist-eco puppi_top_eco-scan-shift
 
 signoff-tile:
 	$(SIGNOFF) run signoff/puppi_tile.toml -j $(JOBS) --record --out build/signoff/puppi_tile

@@ -198,6 +198,51 @@ K6     The trunk's plan stated the port reference   minor     One reference, the
        short branch                                           against the port-skew limit
 =====  ===========================================  ========  ==============================================  =====================================  ==========
 
+Release 1.2 review
+------------------
+
+The plan of the hard-neutral keep was reviewed against the requirements,
+release 1.1's repository and the sign-off command's notes on ECOs. The
+findings below were checked against the files that they cite. The review
+of the changed specification itself, by a reviewer who had no part in it,
+was made by a reviewer who had no part in it, and its findings follow the
+plan's, as F1 to F6.
+
+=====  ===========================================  ========  ==============================================  =====================================  ==========
+No.    Failing case                                 Severity  Fix                                             Covered by                             Result
+=====  ===========================================  ========  ==============================================  =====================================  ==========
+E1     The locked bench probes 0x038 as unmapped,   serious   The bench patch in ``eco/`` moves 0x038 out of  ECO bench run ``apb`` on RTL and        pass (12)
+       so on the ECO's RTL its write leaves                   the probes (0x238 takes its place), tests the   netlists
+       ``PT_KEEP`` set for the traffic after it               register and restores the case's value
+E2     The ECO's bench list would hold 13 runs      serious   ``stalls`` on ``pt_keep`` replaces ``stalls``   design check of ``puppi_top_eco``       pass (12)
+                                                              on ``framing``, whose case the ``framing`` run
+                                                              still covers
+E3     Routing the touched nets alone stops on      serious   The ECO routes every signal net again with      ECO run record; sign-off slack         open (13)
+       DRT-1231 in the completion buffer's entry              the clock wires kept, after a setup and hold
+       array                                                  round on the new paths
+E4     The frozen table fails on the new clock      serious   The new registers and their gate listed under   frozen check of ``puppi_top_eco``      open (13)
+       gate and the ties of bit 34                            ``clock_tree``, the ties of bit 34 under
+                                                              placement
+E5     300 added cells break the top's 31,500       minor     At most 250 added, counted by kind before the   the patch's count; ``cells_added``     open (13)
+       routed cells                                           run
+F1     The output compare follows the entry read,   serious   The compare is a tree of greater and equal      ECO sign-off slack at the weight bits  open (13)
+       which has 187.2 ps in run 43, and the trial            pairs; the leaving path is timed on the         and bit 34, SS and FF; flat timing
+       missed by 25.9 ps at placement                         routed ECO
+F2     The path from ``PT_KEEP`` to the compares    serious   The ECO places the registers at the centre of   ECO sign-off slack; frozen check       open (13)
+       missed by 696.3 ps in run 45                           their loads and hangs their gate on the
+                                                              nearest gate's leaf
+F3     The latency table put pT x w at t+26, the    minor     Rows split into byte select (t+26), partial     document                               pass
+       keep table at t+27                                     product (t+27), sum and output (t+28)
+F4     Bit 34 is held by a register, so with        minor     The interface states the equality for beats     four-state simulation of the ECO;      pass
+       ``PT_KEEP`` at 0 it is not constant while              with ``jet_valid`` high                         bench, every beat
+       ``jet_valid`` is low
+F5     Register fields and the rule are given in    minor     Left as it stands: each document states what    document                               not a fault
+       three documents                                        its reader needs, and none contradicts another
+F6     The traffic tests only ``PT_KEEP`` = 6760    minor     Not yet made: cases at thresholds 1 and 16383   bench ``pt_keep``                      open
+                                                              and a rewrite of the threshold between
+                                                              traffic
+=====  ===========================================  ========  ==============================================  =====================================  ==========
+
 (5) The tile's bench passed on the gated pair unit (24 cycles per region,
 latency 28), and the top's bench passed in CI on the same RTL.
 
@@ -226,3 +271,12 @@ net to 267.1 ps.
 
 (11) Runs 42 and 43 route 31,248 of the top's own cells, against the
 31,500 of the recovery's target and the specification's ceiling of 32,000.
+
+(12) ``make bench-eco``: the ECO's twelve bench runs on the patched RTL.
+Mutants and coverage on the patched RTL are not yet drawn in full, and the
+netlist runs wait for the ECO's routed database.
+
+(13) Run 45, the first ECO trial, found the patch at 296 added cells and
+stopped at the setup repair before routing. Its record gives the count by
+kind and the paths that missed.
+

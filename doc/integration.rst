@@ -565,7 +565,8 @@ A kept neutral reaches the jet stage with bit 34 set, weight 255 in bits
 45:38 and its pT unweighted in bits 13:0. Its α, η, φ, particle id and
 event number are given as for any other neutral. Every other word is as in
 release 1.1, with bit 34 clear. A jet stage built for release 1.1, which
-treats bit 34 as reserved, sees it set only when ``PT_KEEP`` is not zero.
+treats bit 34 as reserved, sees it set in a valid beat only when
+``PT_KEEP`` is not zero.
 The cycle timing of the output stream is unchanged.
 
 Physical figures

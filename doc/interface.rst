@@ -279,8 +279,10 @@ Offset     Name             Access    Domain    Reset       Fields
 region is held or in flight, and every output beat has been accepted.
 
 ``PT_KEEP`` is new in release 1.2. In release 1.1 the offset 0x038 is not
-in the map, and with ``PT_KEEP`` at 0 the ports of release 1.2 behave as
-those of release 1.1 in every other respect.
+in the map, and with ``PT_KEEP`` at 0 every beat that release 1.2 gives
+with ``jet_valid`` high is release 1.1's. While ``jet_valid`` is low, bit
+34 of ``jet_data`` is held by a register and is not a constant 0 as in
+release 1.1.
 
 Outcomes of accesses
 --------------------

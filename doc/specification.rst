@@ -360,8 +360,9 @@ Class, median subtraction and RMS scaling       2        t + 22
 East trip register                              1        t + 23
 Weight-map address register                     1        t + 24
 Weight-map read                                 1        t + 25
-Byte select and pT x w                          1        t + 26
-Completion buffer and output register           2        t + 28
+Byte select                                     1        t + 26
+pT x w partial product                          1        t + 27
+Sum and output register                         1        t + 28
 ==============================================  =======  ===========
 
 Inside the tile the 11 stages are the input register, Δη and Δφ with the

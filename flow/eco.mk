@@ -56,3 +56,41 @@ early-eco: build/puppi_top_eco/1_synth.v
 
 signoff-eco: build/puppi_top_eco/6_final.odb
 	$(SIGNOFF) run signoff/puppi_top_eco.toml -j $(JOBS) --record --out build/signoff/puppi_top_eco
+
+# ----------------------------------------------------------------------------
+# Own checks on the ECO's database
+# ----------------------------------------------------------------------------
+.PHONY: measure-eco puppi_top_eco-measure-channels puppi_top_eco-measure-power puppi_top_eco-measure-hold \
+        measure-eco-flat-SS measure-eco-flat-FF puppi_top_eco-scan-shift four-state-rtl-eco four-state-netlist-eco
+
+$(eval $(call measure_level,puppi_top_eco))
+
+puppi_top_eco-measure-channels:
+	$(call measure_run,puppi_top_eco_channels,\
+	  BLOCK=puppi_top_eco ODB=build/puppi_top_eco/$(MEASURE_STAGE).odb $(call measure_openroad,measure_channels))
+
+puppi_top_eco-measure-hold:
+	$(call measure_run,puppi_top_eco_hold,ODB=build/puppi_top_eco/$(MEASURE_STAGE).odb $(call measure_openroad,measure_hold_cells))
+
+measure-eco-flat-SS measure-eco-flat-FF: measure-eco-flat-%:
+	$(call measure_run,puppi_top_eco_flat_$*,\
+	  TOP=puppi_top_eco CORNER=$* $(STA) -no_splash -threads $(MEASURE_THREADS) -exit scripts/flat_timing.tcl)
+
+puppi_top_eco-measure-power:
+	$(call measure_run,puppi_top_eco_power,$(call measure_power,puppi_top_eco) \
+	  --block build/puppi_tile/$(MEASURE_STAGE).v:$(SIGNOFF_OUT)/puppi_tile/report.json)
+
+measure-eco:
+	scripts/run_tests.sh puppi_top_eco-measure-channels puppi_top_eco-measure-vt \
+	  puppi_top_eco-measure-clock-SS puppi_top_eco-measure-clock-FF \
+	  measure-eco-flat-SS measure-eco-flat-FF
+
+puppi_top_eco-scan-shift: build/puppi_top_eco/$(SCAN_STAGE) build/puppi_tile/6_final.odb
+	$(PYTHON) scripts/scan_shift.py puppi_top_eco --odb $<
+
+four-state-rtl-eco: build/eco/.patched
+	RTL_FILES="$(ECO_RTL)" FOUR_STATE_OUT=build/checks/four_state/rtl_eco scripts/four_state.sh rtl
+
+four-state-netlist-eco: build/puppi_top_eco/6_final.odb build/puppi_tile/6_final.odb
+	FOUR_STATE_OUT=build/checks/four_state/netlist_eco \
+	  scripts/four_state.sh netlist build/puppi_top_eco/6_final.v build/puppi_tile/6_final.v
