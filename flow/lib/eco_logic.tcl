@@ -242,6 +242,33 @@ foreach pair $clock_of {
 
 place_at_neighbours $new_insts 6
 
+# New cells of a pattern in eco_anchors go beside the start cells of its
+# anchor pattern, at their centre
+foreach {pattern anchor} $eco_anchors {
+  set xs {}
+  set ys {}
+  foreach inst $start_insts {
+    if {[string match $anchor [string map {\\ {}} [$inst getName]]]} {
+      lassign [inst_centre $inst] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} {
+    error "eco: no start cell matches the anchor $anchor"
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set count 0
+  foreach inst $new_insts {
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      $inst setLocation $x $y
+      incr count
+    }
+  }
+  puts "eco: $count cells of $pattern placed beside $anchor"
+}
+
 # The nearest start instance whose master matches a pattern
 proc nearest_inst {inst pattern {port ""}} {
   global start_insts
@@ -295,7 +322,19 @@ proc clock_port {iterm} {
 # where it now stands, and takes that gate's scan enable
 foreach pair $new_gates {
   lassign $pair name inst
-  set peer [nearest_inst $inst ICG* clk]
+  set peer ""
+  foreach {gate pattern} $eco_gate_peers {
+    if {$gate ne $name} continue
+    foreach other $start_insts {
+      if {[string match $pattern [string map {\\ {}} [$other getName]]]} {
+        set peer $other
+        break
+      }
+    }
+  }
+  if {$peer eq ""} {
+    set peer [nearest_inst $inst ICG* clk]
+  }
   foreach pin {CLK SE} {
     connect_pin $inst $pin [[$peer findITerm $pin] getNet]
   }
@@ -414,11 +453,44 @@ read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 # Start nets keep their extracted parasitics, and the new nets and those
 # that the edits changed take estimates from placement
-set_parasitic_model
-estimate_parasitics -placement
-foreach corner {SS FF} {
-  read_spef -corner $corner $project_root/build/$eco_start_block/6_final.spef
+proc read_start_parasitics {} {
+  global block_db new_insts rewired_nets build_dir project_root eco_start_block eco_python
+  array set touched {}
+  foreach inst [concat $new_insts [eco_added_insts]] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        set touched([string map {\\ {}} [[$iterm getNet] getName]]) 1
+      }
+    }
+  }
+  foreach net $rewired_nets {
+    set touched([string map {\\ {}} [$net getName]]) 1
+  }
+  set channel [open $build_dir/eco_touched_nets.txt w]
+  puts $channel [join [array names touched] \n]
+  close $channel
+  exec $eco_python flow/lib/spef_without.py $project_root/build/$eco_start_block/6_final.spef \
+    $build_dir/eco_touched_nets.txt $build_dir/eco_start_untouched.spef >@ stdout 2>@ stderr
+  set_parasitic_model
+  estimate_parasitics -placement
+  foreach corner {SS FF} {
+    read_spef -corner $corner $build_dir/eco_start_untouched.spef
+  }
 }
+
+# Cells that the repair added
+proc eco_added_insts {} {
+  global block_db is_start is_new
+  set insts {}
+  foreach inst [$block_db getInsts] {
+    if {![info exists is_start($inst)] && ![info exists is_new($inst)]} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+
+read_start_parasitics
 
 set eco_corners {SS FF}
 source [file join [file dirname [info script]] eco_swap.tcl]
@@ -432,6 +504,51 @@ repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_buffering -skip_bu
 foreach inst $start_insts {
   $inst setDoNotTouch 0
 }
+
+# Then slew, load and setup on the nets that the edits touched, with
+# buffers where needed. Start nets that the edits left alone are held. A
+# start cell may end with a faster flavour of its own width, which moves
+# nothing, and any other change to a start cell is taken back.
+set start_master {}
+foreach inst $start_insts {
+  lappend start_master [list $inst [$inst getMaster]]
+}
+set held_nets {}
+array set touched_name {}
+set channel [open $build_dir/eco_touched_nets.txt]
+foreach name [split [read $channel] \n] {
+  set touched_name($name) 1
+}
+close $channel
+foreach net [$block_db getNets] {
+  if {![$net isSpecial] && ![info exists touched_name([string map {\\ {}} [$net getName]])]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+read_start_parasitics
+repair_design -slew_margin $repair_slew_margin
+read_start_parasitics
+repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_buffer_removal -skip_gate_cloning -skip_last_gasp
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+set flavour_swaps 0
+set taken_back 0
+foreach pair $start_master {
+  lassign $pair inst master
+  set now [$inst getMaster]
+  if {$now eq $master} continue
+  if {[$now getWidth] == [$master getWidth]} {
+    incr flavour_swaps
+  } else {
+    $inst swapMaster $master
+    incr taken_back
+  }
+}
+puts "eco: $flavour_swaps start cells took a faster flavour, $taken_back resizes of start cells taken back"
+legalize_new
+read_start_parasitics
 
 # The cell that insert_buffer put ahead of a pin
 proc delay_cell_at {pin} {
@@ -503,10 +620,7 @@ foreach inst [$block_db getInsts] {
 }
 legalize_new
 global_connect
-estimate_parasitics -placement
-foreach corner {SS FF} {
-  read_spef -corner $corner $project_root/build/$eco_start_block/6_final.spef
-}
+read_start_parasitics
 report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -digits 1 > $report_dir/eco_repaired_setup.txt
 report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -digits 1 > $report_dir/eco_repaired_hold.txt
 puts "eco: [llength $moved] cells added, worst setup [format %.1f [worst_slack -max]] ps, worst hold [format %.1f [worst_slack -min]] ps at placement"

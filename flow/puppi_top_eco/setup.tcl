@@ -46,3 +46,9 @@ set eco_hold_margin_ps   $route_hold_margin_ps
 # New nets with more loads than this get a buffer
 set eco_fanout_limit     8
 set eco_fanout_buffer    BUFx6f_ASAP7_75t_L
+
+# PT_KEEP feeds the four compares of the completion buffer, so its registers
+# and gate stand beside the product registers, and the gate takes the
+# product gate's leaf, where the registers that it launches to are clocked
+set eco_anchors    {cfg_pt_keep* u_completion_buffer.product*_reg u_apb_config.u_pt_keep.u_gate.u_icg u_completion_buffer.product*_reg}
+set eco_gate_peers {u_apb_config.u_pt_keep.u_gate.u_icg u_completion_buffer.u_product_gate.u_icg*}

@@ -1,0 +1,120 @@
+Runs 45 to 47: hard-neutral keep ECO trials
+===========================================
+
+Run 45 applied release 1.2's RTL patch to release 1.1's routed top (the
+databases of run 43) with ``flow/lib/eco_logic.tcl``, by hand at 8 threads,
+on the patched RTL of this commit. It stopped at the setup repair before
+routing, so it gives the patch's count and the placed paths, and no routed
+figure.
+
+Patch
+-----
+
+``flow/lib/eco_patch.py`` simulates the routed netlist and the patched
+top's synthesis on the same 65,536 random values of their registers, macro
+outputs and input ports, and drives every changed register input from nets
+that already carry the function where it can. Five passes of the RTL patch
+and the tool, each read before the next, took the count down as below.
+
+=====  ===========  =========  ==============================================================
+Pass   Added        Removed    Change that followed
+=====  ===========  =========  ==============================================================
+1      1,155        411        Output compare on the entry read, which the routed netlist
+                               holds only merged with the bypass select: compare on the
+                               leaving pT instead
+2      930          149        Product bit 21 of the sum row, constant in release 1.1, made a
+                               new register and changed every entry: the pT's top bit goes
+                               to the carry row
+3      691          323        The rule copied the bypass adder with the compare: each of
+                               the new functions built on the routed net it changes (OR,
+                               AND, AND-OR or select of one gate)
+4      310          24         Cells whose load moves to the patch stay in place, ties of
+                               bit 34 aside
+5      296          2          The port buffers of bit 34 keep their places and take the new
+                               function
+=====  ===========  =========  ==============================================================
+
+The check at the end of the patch found all 114 changed inputs equal to the
+new synthesis on every random value. Of the 296 cells, 16 are registers, 1
+is the clock gate of ``PT_KEEP`` and 31 are the MAJ cells of the four
+compares. Eleven routed cells are left without a load. This is above the
+250 cells of the plan, and a count of kind against the plan is still to be
+made.
+
+Placement and scan
+------------------
+
+The new cells were placed at the centre of the cells they connect to and
+legalized with every start cell locked (largest move 2 um). Each new
+register went into the chain ahead of the nearest start register of its
+clock, and ``PT_KEEP``'s gate was hung on the clock net of the nearest gate
+(``clk_tap4_gates_leaf5``).
+
+Setup at placement
+------------------
+
+With estimated parasitics at SS, 81 endpoints missed, the worst by
+696.3 ps at ``u_completion_buffer.product0[10]_reg/D``:
+
+::
+
+    406.9  406.9   clock network delay (propagated)
+    175.0  581.9 ^ cfg_pt_keep[0]_reg/QN (SDFHx1_ASAP7_75t_L)
+    220.5  802.3 v eco_29553/Y (INVx1_ASAP7_75t_R)
+    196.3  998.6 v eco_29934/Y (OA211x2_ASAP7_75t_SL)
+    ...    (ten MAJ cells of the compare's carry chain)
+    104.8 1551.2 v eco_29949/Y (OR2x2_ASAP7_75t_SL)
+    239.6 1790.8 ^ eco_30219/Y (NOR2x1_ASAP7_75t_R)
+     85.3 1876.2 ^ eco_30220/Y (AO21x1_ASAP7_75t_R)
+           1879.1   data arrival time
+           1182.8   data required time
+
+Three causes add up. ``PT_KEEP``'s gate hangs on a leaf 120 ps later than
+the product register's, the registers sit at the centre of their loads in
+``apb_config`` and the completion buffer, so x1 cells drive 200 um wires,
+and the synthesized compare is a carry chain whose keep output drives 30
+product bits from a NOR2x1. The repair that followed, with the start cells
+locked, resized 1,185 cells, start cells among them, inserted 153 buffers
+and left 15.6 ps, so the run was stopped: locked cells are still resized,
+which the frozen placement forbids.
+
+Run 46: the first routed ECO
+----------------------------
+
+Run 46 placed the new cells as run 45 did, sized them with every start cell
+held, and took the compare of the output register as a tree of greater and
+equal pairs (374 cells from the patch, 11 fanout buffers, 12 delay cells).
+Timed with the start nets' extracted parasitics and estimates for the new
+nets, the worst setup was -25.9 ps at placement. It routed all 31,494
+signal nets again with 879 clock nets kept, in 33 minutes, and left no
+violation, but the extracted database missed by 286.3 ps:
+
+::
+
+    u_completion_buffer.jet_data[102]_reg/D   1196.0   1482.3   -286.3 (VIOLATED)
+    u_completion_buffer.product0[11]_reg/D    1189.6   1423.0   -233.5 (VIOLATED)
+
+    23.9  190.8  112.0  935.4 ^ _26716_/Y (OA21x2_ASAP7_75t_R)        leaving pT, now 24 fF
+    29.6  375.1  214.7  582.7 ^ cfg_pt_keep[0]_reg/QN (SDFHx1_ASAP7_75t_L)
+    17.3  279.4  255.0  837.7 v eco_27461/Y (INVx1_ASAP7_75t_R)
+
+The placement figure read the start SPEF for nets whose loads the edits had
+changed, so the long wires from the leaving pT and from ``PT_KEEP`` to the
+new compares were timed as release 1.1's short ones, and no repair buffered
+them. ``PT_KEEP`` also stood at the spine centre on a leaf 80 ps later
+than the product registers'.
+
+Run 47
+------
+
+Run 47 gives the nets that the edits touched estimates from placement and
+every other start net its extracted parasitics (``flow/lib/spef_without.py``
+writes the start SPEF without the touched nets). ``PT_KEEP``'s registers
+and gate stand beside the product registers, and the gate takes the product
+gate's leaf. The new cells are sized with the start cells held, and then
+slew, load and setup are repaired on the touched nets alone, with buffers
+where needed. A start cell may keep a faster flavour of its own width, and
+any other resize of a start cell is taken back. At placement the worst
+setup was +6.9 ps and hold +0.5 ps, with 487 cells added (374 from the
+patch, 99 buffers of the slew repair on 38 touched nets, 11 fanout buffers
+and 3 delay cells).
