@@ -225,9 +225,10 @@ E4     The frozen table fails on the new clock      serious   The new registers 
                                                               placement
 E5     300 added cells break the top's 31,500       minor     At most 250 added, counted by kind before the   the patch's count; ``cells_added``     open (13)
        routed cells                                           run
-F1     The output compare follows the entry read,   serious   The compare is a tree of greater and equal      ECO sign-off slack at the weight bits  open (13)
-       which has 187.2 ps in run 43, and the trial            pairs; the leaving path is timed on the         and bit 34, SS and FF; flat timing
-       missed by 25.9 ps at placement                         routed ECO
+F1     The output compare follows the entry read,   serious   The join cycle's decision is written into the   ECO sign-off slack at the weight bits  open (13)
+       which has 187.2 ps in run 43, and the trial            entry beside the weight and read with it, so    and bit 34, SS and FF; flat timing
+       missed by 25.9 ps at placement (286.3 ps               no compare follows the leaving pT
+       routed in run 46)
 F2     The path from ``PT_KEEP`` to the compares    serious   The ECO places the registers at the centre of   ECO sign-off slack; frozen check       open (13)
        missed by 696.3 ps in run 45                           their loads and hangs their gate on the
                                                               nearest gate's leaf

@@ -738,40 +738,39 @@ is idle, so no neutral in flight sees it change.
 Decision in the completion buffer
 ---------------------------------
 
-The rule is applied twice in the completion buffer, each time by a
-``keep_compare`` block, one for each lane. The table below gives the cycles
-for a neutral read from the buffer in cycle t, counted as in section
-"Latency".
+The rule is applied once for each lane, by a ``keep_compare`` block in the
+join cycle, and its result travels with the neutral. The table below gives
+the cycles for a neutral read from the buffer in cycle t, counted as in
+section "Latency".
 
 =========  ==================================================================
 Cycle      Step
 =========  ==================================================================
 t + 26     Join cycle. The pT fetched for the joining entry (``fetch_pt``, a
-           register) is compared with ``PT_KEEP``.
+           register) is compared with ``PT_KEEP``. The result is written into
+           the entry beside the weight and α, as the entry's keep flag.
 t + 27     Partial product register. For a kept neutral it takes the pT in
            place of pT x w: bits 12:0 go to bits 20:8 of the sum row, bit 13
            to bit 21 of the carry row, the rest of the carry row is cleared
            and the low sum bits are left as they are, since they can't carry
            into the weighted field. Bit 21 of the sum row is zero for any
            pT x w.
-t + 28     Output register. Bit 34 and the forced weight come from the rule
-           applied to the leaving weighted pT.
+t + 28     Output register. Bit 34 is the entry's keep flag, and the flag
+           forces the weight to 255.
 =========  ==================================================================
 
 The entry and the output bypass therefore receive the pT itself as the
-weighted pT of a kept neutral, and no flag is stored in the entries. A kept
-neutral leaves with its pT, which is at least ``PT_KEEP``. Any other neutral
-has a pT below ``PT_KEEP`` and leaves with (pT x w) >> 8, which is at most
-its pT because w is at most 255, so it stays below ``PT_KEEP``. The rule
-applied to the leaving pT marks exactly the kept neutrals, whether the beat
-leaves from its entry or through the bypass.
+weighted pT of a kept neutral. A beat that leaves through the bypass joined
+in the previous cycle, so its flag, like its weight, is already in the
+entry.
 
-The first compare is made after the fetch register rather than ahead of it
+The compare is made after the fetch register rather than ahead of it, and
+the flag is read with the weight rather than decided again at the output,
 for timing. In release 1.1 at SS (run 43), the inputs of the fetch register
 had 6.1 ps of slack and those of the product register at least 234.7 ps.
-The second compare lies after the bypass sum, whose path to
-``jet_data[13]`` had 207.5 ps, and ahead of the weight and bit 34 of the
-output register.
+The leaving pT reaches the output register with as little as 187.2 ps
+(``jet_data[11]``, through the entry read), which a second compare after it
+did not fit (runs 46 and 47).
 
 No cycle count changes. Buffer read to output stays 28 cycles and the
 credit return 3 cycles, the rules of the interface's "Neutral buffer reads"

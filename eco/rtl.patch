@@ -95,7 +95,16 @@ diff -ruN a/rtl/completion_buffer.sv b/rtl/completion_buffer.sv
  
    // Issued beat, t+2
    input  logic         issue_valid,
-@@ -260,6 +262,10 @@
+@@ -55,6 +57,8 @@
+   } issue_fields_t;
+ 
+   typedef struct packed {
++    logic        keep0;
++    logic        keep1;
+     logic [7:0]  weight0;
+     logic [12:0] alpha0;
+     logic [7:0]  weight1;
+@@ -260,6 +264,10 @@
    logic [21:0] product_sum1;
    logic [13:0] weighted_pt0;
    logic [13:0] weighted_pt1;
@@ -106,7 +115,7 @@ diff -ruN a/rtl/completion_buffer.sv b/rtl/completion_buffer.sv
    logic        product_clk;
  
    always_ff @(posedge clk) begin
-@@ -277,9 +283,29 @@
+@@ -277,9 +285,29 @@
      .gated_clk (product_clk)
    );
  
@@ -138,7 +147,16 @@ diff -ruN a/rtl/completion_buffer.sv b/rtl/completion_buffer.sv
    end
  
    assign product_sum0 = product0[21:0] + product0[43:22];
-@@ -485,14 +511,38 @@
+@@ -348,6 +376,8 @@
+     );
+ 
+     always_ff @(posedge joined_clk) begin
++      joined.keep0   <= join_keep0;
++      joined.keep1   <= join_keep1;
+       joined.weight0 <= join_weight0;
+       joined.alpha0  <= join_alpha0;
+       joined.weight1 <= join_weight1;
+@@ -485,14 +515,25 @@
    logic        bypass;
    logic [13:0] leave_pt0;
    logic [13:0] leave_pt1;
@@ -151,23 +169,10 @@ diff -ruN a/rtl/completion_buffer.sv b/rtl/completion_buffer.sv
    assign leave_pt0 = bypass ? weighted_pt0 : out_pt0;
    assign leave_pt1 = bypass ? weighted_pt1 : out_pt1;
  
-+  // A kept neutral leaves with its own pT, which is at least PT_KEEP, while
-+  // any other weighted pT lies below its own pT and so below PT_KEEP, so
-+  // the rule applied to the leaving pT marks exactly the kept neutrals
-+  keep_compare u_leave_keep0 (
-+    .pt        (leave_pt0),
-+    .threshold (cfg_pt_keep),
-+    .enabled   (cfg_pt_keep_enabled),
-+    .keep      (leave_keep0)
-+  );
-+
-+  keep_compare u_leave_keep1 (
-+    .pt        (leave_pt1),
-+    .threshold (cfg_pt_keep),
-+    .enabled   (cfg_pt_keep_enabled),
-+    .keep      (leave_keep1)
-+  );
-+
++  // The keep decision travels in the entry beside the weight, written in
++  // the join cycle, so a bypassed beat finds it there too
++  assign leave_keep0   = out_join.keep0;
++  assign leave_keep1   = out_join.keep1;
 +  assign leave_weight0 = out_join.weight0 | {8{leave_keep0}};
 +  assign leave_weight1 = out_join.weight1 | {8{leave_keep1}};
 +
@@ -182,13 +187,11 @@ diff -ruN a/rtl/completion_buffer.sv b/rtl/completion_buffer.sv
 diff -ruN a/rtl/keep_compare.sv b/rtl/keep_compare.sv
 --- a/rtl/keep_compare.sv
 +++ b/rtl/keep_compare.sv
-@@ -0,0 +1,35 @@
+@@ -0,0 +1,14 @@
 +// ============================================================================
 +// keep_compare.sv  Hard-neutral keep rule on one pT
 +// ============================================================================
 +
-+// The compare is a tree of greater and equal pairs rather than a carry
-+// chain, since at the output register it follows the entry read
 +module keep_compare (
 +  input  logic [13:0] pt,
 +  input  logic [13:0] threshold,
@@ -196,26 +199,7 @@ diff -ruN a/rtl/keep_compare.sv b/rtl/keep_compare.sv
 +  output logic        keep
 +);
 +
-+  // Bit pairs, padded to 16 with equal bits
-+  logic [15:0] greater [5];
-+  logic [15:0] equal   [5];
-+
-+  assign greater[0] = {2'b00, pt & ~threshold};
-+  assign equal[0]   = {2'b11, ~(pt ^ threshold)};
-+
-+  // Each level joins neighbouring spans, the upper one first
-+  for (genvar level = 0; level < 4; level++) begin : g_level
-+    localparam int SPANS = 16 >> (level + 1);
-+    for (genvar span = 0; span < SPANS; span++) begin : g_span
-+      assign greater[level + 1][span] = greater[level][2 * span + 1]
-+                                      | (equal[level][2 * span + 1] & greater[level][2 * span]);
-+      assign equal[level + 1][span]   = equal[level][2 * span + 1] & equal[level][2 * span];
-+    end
-+    assign greater[level + 1][15:SPANS] = '0;
-+    assign equal[level + 1][15:SPANS]   = '0;
-+  end
-+
-+  assign keep = enabled & (greater[4][0] | equal[4][0]);
++  assign keep = enabled & (pt >= threshold);
 +
 +endmodule
 diff -ruN a/rtl/pt_keep_register.sv b/rtl/pt_keep_register.sv

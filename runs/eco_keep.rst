@@ -1,4 +1,4 @@
-Runs 45 to 47: hard-neutral keep ECO trials
+Runs 45 to 48: hard-neutral keep ECO trials
 ===========================================
 
 Run 45 applied release 1.2's RTL patch to release 1.1's routed top (the
@@ -117,4 +117,21 @@ where needed. A start cell may keep a faster flavour of its own width, and
 any other resize of a start cell is taken back. At placement the worst
 setup was +6.9 ps and hold +0.5 ps, with 487 cells added (374 from the
 patch, 99 buffers of the slew repair on 38 touched nets, 11 fanout buffers
-and 3 delay cells).
+and 3 delay cells). Routed and extracted, it missed by 301.2 ps on the same
+path as run 46: the leaving pT's driver (``_26716_``, OA21x2) now drove
+28.4 fF with a 224.5 ps slew to the compare, and the compare itself took
+479 ps. A compare after the leaving pT does not fit the 187 to 270 ps that
+release 1.1 leaves on these paths, whatever its structure.
+
+Run 48
+------
+
+Run 48 moves the decision for the output into the entries: the join
+cycle's compare is written beside the weight as a keep flag for each lane,
+and the output register reads it with the weight. The compares fall from
+four to two, and 62 flag registers join the entries on the entries' own
+gate copies. The patch then holds 421 cells (78 registers, 1 gate), its
+check passed on all 176 changed inputs, and the ECO's bench passed on the
+new RTL. At placement the worst setup was +18.9 ps and hold +0.5 ps, with
+610 cells added: 113 buffers of the slew repair, 8 fanout buffers and 68
+delay cells, most of them on the scan inputs of the new flags.
