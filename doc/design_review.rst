@@ -273,9 +273,12 @@ net to 267.1 ps.
 (11) Runs 42 and 43 route 31,248 of the top's own cells, against the
 31,500 of the recovery's target and the specification's ceiling of 32,000.
 
-(12) ``make bench-eco``: the ECO's twelve bench runs on the patched RTL.
-Mutants and coverage on the patched RTL are not yet drawn in full, and the
-netlist runs wait for the ECO's routed database.
+(12) ``make bench-eco``: the ECO's twelve bench runs on the patched RTL
+pass. On the patched RTL of run 48, coverage reaches 99.82% of lines and
+99.40% of branches, and 29 of 30 mutants are killed; the survivor is
+``neutral_feeder.sv`` line 282 (``~charged_busy`` stuck at 1), which the
+patch leaves as release 1.1 had it and ``make prove-mutants`` proves
+equivalent. The netlist runs wait for the ECO's signed-off database.
 
 (13) Run 45, the first ECO trial, found the patch at 296 added cells and
 stopped at the setup repair before routing. Its record gives the count by

@@ -1,4 +1,4 @@
-Runs 45 to 48: hard-neutral keep ECO trials
+Runs 45 to 49: hard-neutral keep ECO trials
 ===========================================
 
 Run 45 applied release 1.2's RTL patch to release 1.1's routed top (the
@@ -135,3 +135,44 @@ check passed on all 176 changed inputs, and the ECO's bench passed on the
 new RTL. At placement the worst setup was +18.9 ps and hold +0.5 ps, with
 610 cells added: 113 buffers of the slew repair, 8 fanout buffers and 68
 delay cells, most of them on the scan inputs of the new flags.
+Routed and extracted, run 48 missed by 362.0 ps at
+``u_completion_buffer.product0[27]_reg/D``, now on the join side. The
+compare's cells stood up to 70 um apart (x from 363 to 438 um): they had
+been placed around ``PT_KEEP``'s first position, and ``PT_KEEP`` was then
+moved beside the product registers. The keep output also drove its 73
+loads through one BUFx6f (56.2 fF), and ``PT_KEEP``'s registers were
+clocked 80 ps after the product registers. The placement figure (+18.9 ps)
+had not shown this, so the trials after run 48 are judged at the global
+route instead.
+
+Run 49
+------
+
+Run 49 placed the cells that are not anchored again around the anchored
+ones, and split each new net of more than 8 loads into buffered groups of
+16. At the global route it read -166.3 ps, every one of the worst 40 paths
+from ``PT_KEEP`` through the join compare to the product registers, and it
+was stopped before the detailed route. Hold read -57.0 ps on the scan
+inputs of the tiles, nets that the ECO does not change, whose estimates at
+the global route are known to be pessimistic.
+
+Check of the patch
+------------------
+
+The patch's own check was seen to fail once: with the OR of each OR form
+made an AND, 16 of the 176 changed inputs differed and the script exited 1.
+
+Still open
+----------
+
+The ECO does not yet meet timing, so release 1.2 is neither routed clean
+nor signed off. The join compare launches from ``PT_KEEP``'s registers
+through about 15 levels of the synthesized carry chain to 30 product bits
+and 62 flags. ``PT_KEEP`` changes only while the engine is idle, so these
+paths can take two cycles, with an assertion in the RTL that no join meets
+a change and a written reason in the ECO's own constraints; the path from
+``fetch_pt`` through the same compare must then be measured. The patch
+also adds 421 cells before repair and 590 after, against the plan's 250:
+the two compares, the forced product bits (two cells a bit where only the
+inverted pT is at hand) and the read-back take most of them.
+

@@ -16,9 +16,11 @@ gds   = "build/puppi_top_eco/6_final.gds"
 # ----------------------------------------------------------------------------
 # The ECO adds the keep logic and its registers, stitched into the chains of
 # their clock and clocked from the tree that release 1.1 built: PT_KEEP's
-# fourteen registers on a new gate beside the nearest gate of its clock, and
-# bit 34 of each lane on a copy of the output register's gate. The ties that
-# drove bit 34 alone are removed, and their port buffers take the new logic.
+# fourteen registers on a new gate on the product gate's leaf, each entry's
+# two keep flags on that entry's gate copies, and bit 34 of each lane on the
+# output register's gate copies, with a new copy where one would pass 20
+# registers. The ties that drove bit 34 alone are removed, and their port
+# buffers take the new logic.
 
 [frozen]
 start  = "build/puppi_top/6_final.odb"
@@ -26,10 +28,11 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   "cfg_pt_keep*", "u_apb_config.u_pt_keep.u_gate.u_icg",
   "u_completion_buffer.jet_data[34]_reg", "u_completion_buffer.jet_data[98]_reg",
-  "u_completion_buffer.u_out_data_gate.u_icg_eco*",
+  "u_completion_buffer.g_entry*.joined[42]_reg", "u_completion_buffer.g_entry*.joined[43]_reg",
+  "u_completion_buffer.*_gate.u_icg_eco*",
   "_43866__5", "_43867__6",
 ]
-reason = "PT_KEEP's registers and gate, the registers of bit 34 and any copy of the output register's gate are new sinks of the clock tree; the two ties that drove bit 34 alone are removed"
+reason = "PT_KEEP's registers and gate, the entries' keep flags, the registers of bit 34 and any new gate copy are new sinks of the clock tree; the two ties that drove bit 34 alone are removed"
 
 [[goal]]
 figure = "cells_added"             # the ECO plan's bound

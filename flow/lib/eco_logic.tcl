@@ -176,9 +176,12 @@ proc inst_centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-proc place_at_neighbours {insts passes} {
+proc place_at_neighbours {insts passes {held {}}} {
   global is_new
   array set placed {}
+  foreach inst $held {
+    set placed($inst) 1
+  }
   for {set pass 0} {$pass < $passes} {incr pass} {
     foreach inst $insts {
       set xs {}
@@ -268,6 +271,25 @@ foreach {pattern anchor} $eco_anchors {
   }
   puts "eco: $count cells of $pattern placed beside $anchor"
 }
+
+# The other new cells settle again around the anchored ones
+set anchored {}
+set free {}
+foreach inst $new_insts {
+  set name [string map {\\ {}} [$inst getName]]
+  set matched 0
+  foreach {pattern anchor} $eco_anchors {
+    if {[string match $pattern $name]} {
+      set matched 1
+    }
+  }
+  if {$matched} {
+    lappend anchored $inst
+  } else {
+    lappend free $inst
+  }
+}
+place_at_neighbours $free 6 $anchored
 
 # The nearest start instance whose master matches a pattern
 proc nearest_inst {inst pattern {port ""}} {
@@ -431,13 +453,22 @@ foreach inst $new_insts {
       }
     }
     if {[llength $loads] <= $eco_fanout_limit} continue
-    set xs [lmap load $loads {lindex [inst_centre [$load getInst]] 0}]
-    set ys [lmap load $loads {lindex [inst_centre [$load getInst]] 1}]
-    set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu_per_um)}] \
-                    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu_per_um)}]]
-    insert_buffer -buffer_cell $eco_fanout_buffer -net [get_nets [$net getName]] -location $location \
-      -buffer_name eco_fanout_$fanout_buffers -net_name eco_fanout_net_$fanout_buffers
-    incr fanout_buffers
+    # Loads in order along x, a buffer for each group at its centre
+    set ordered [lsort -integer -index 1 [lmap load $loads {list $load {*}[inst_centre [$load getInst]]}]]
+    for {set first 0} {$first < [llength $ordered]} {incr first $eco_fanout_group} {
+      set group [lrange $ordered $first [expr {$first + $eco_fanout_group - 1}]]
+      set xs [lmap load $group {lindex $load 1}]
+      set ys [lmap load $group {lindex $load 2}]
+      set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu_per_um)}] \
+                      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu_per_um)}]]
+      set pins [lmap load $group {
+        set inst_name [string map {\\ {}} [[[lindex $load 0] getInst] getName]]
+        string cat $inst_name / [[[lindex $load 0] getMTerm] getName]
+      }]
+      insert_buffer -buffer_cell $eco_fanout_buffer -load_pins [get_pins $pins] -location $location \
+        -buffer_name eco_fanout_$fanout_buffers -net_name eco_fanout_net_$fanout_buffers
+      incr fanout_buffers
+    }
   }
 }
 puts "eco: $fanout_buffers fanout buffers"
@@ -684,6 +715,19 @@ foreach net [$block_db getNets] {
 }
 puts "eco: $rerouted nets to route again, [array size kept_clock_net] clock nets kept"
 global_route -end_incremental
+
+# Timing on the global route's wires, where the ECO is judged before the
+# detailed route
+set_parasitic_model
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 \
+  > $report_dir/eco_grt_setup.txt
+report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -digits 1 > $report_dir/eco_grt_hold.txt
+puts "eco: worst setup [format %.1f [worst_slack -max]] ps, worst hold [format %.1f [worst_slack -min]] ps at global route"
+if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "global_route"} {
+  exit
+}
+
 detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
 set violations [detailed_route_num_drvs]
 if {$violations > 0} {

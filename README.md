@@ -48,6 +48,19 @@ survivors 101 and 109 rest on reasoning and top survivor 111 on an
 undecided proof; and the trunk review's K1, K2, K4, K5 and K6 were not
 adopted (`doc/design_review.rst`).
 
+**Release 1.2 is in progress.** It keeps every neutral at or above a
+programmable pT threshold (`PT_KEEP`, 0x038), and is made as an ECO on
+release 1.1's routed top: release 1.1's RTL and bench stay as they are, the
+RTL and bench changes are the patches in `eco/`, and `make puppi_top_eco`
+applies them to a copy under `build/eco`, synthesizes the patched top and
+runs the ECO stage (`flow/lib/eco_patch.py`, `flow/lib/eco_logic.tcl`) on
+release 1.1's final database. Its sign-off configuration is
+`signoff/puppi_top_eco.toml`, and `make bench-eco` runs in CI. The ECO
+trials so far are runs 45 to 49 (`runs/eco_keep.rst`): the routed
+trials miss setup by 286 to 362 ps (the last on the join compare), the patch adds 590
+cells against the plan's 250, and release 1.2 has not been built from a
+clean clone. It is not signed off.
+
 Nothing is open in `signoff/pending`. The limits that the chip team must
 know (typical-only SRAM models, DRC on part of the die and others) are
 listed in the integration notes, which give run 43's figures. The table
