@@ -772,6 +772,12 @@ The leaving pT reaches the output register with as little as 187.2 ps
 (``jet_data[11]``, through the entry read), which a second compare after it
 did not fit (runs 46 and 47).
 
+``PT_KEEP`` is written only while the engine is idle and is cleared by the
+core reset, so it holds still from long before the first join of any
+traffic. Its paths through the join compare therefore take two cycles, a
+multicycle path of the ECO's own constraints, and the completion buffer
+asserts that no join comes within two cycles of a change of ``PT_KEEP``.
+
 No cycle count changes. Buffer read to output stays 28 cycles and the
 credit return 3 cycles, the rules of the interface's "Neutral buffer reads"
 hold as they are, and one region still leaves every 24 cycles.

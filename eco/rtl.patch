@@ -104,7 +104,24 @@ diff -ruN a/rtl/completion_buffer.sv b/rtl/completion_buffer.sv
      logic [7:0]  weight0;
      logic [12:0] alpha0;
      logic [7:0]  weight1;
-@@ -260,6 +264,10 @@
+@@ -188,6 +192,16 @@
+     end
+   end
+ 
++  // PT_KEEP changes only while the engine is idle, so the ECO's constraints
++  // give its paths to the product registers and the entries two cycles. No
++  // join may come in the two cycles after a change.
++  always_ff @(posedge clk) begin
++    if (reset_n_pin && !rst) begin
++      assert (!(join_valid && ($changed(cfg_pt_keep) || $past($changed(cfg_pt_keep)))));
++      assert (!(join_valid && ($changed(cfg_pt_keep_enabled) || $past($changed(cfg_pt_keep_enabled)))));
++    end
++  end
++
+   // ==========================================================================
+   // pT fetch and weighting
+   // ==========================================================================
+@@ -260,6 +274,10 @@
    logic [21:0] product_sum1;
    logic [13:0] weighted_pt0;
    logic [13:0] weighted_pt1;
@@ -115,7 +132,7 @@ diff -ruN a/rtl/completion_buffer.sv b/rtl/completion_buffer.sv
    logic        product_clk;
  
    always_ff @(posedge clk) begin
-@@ -277,9 +285,29 @@
+@@ -277,9 +295,29 @@
      .gated_clk (product_clk)
    );
  
@@ -147,7 +164,7 @@ diff -ruN a/rtl/completion_buffer.sv b/rtl/completion_buffer.sv
    end
  
    assign product_sum0 = product0[21:0] + product0[43:22];
-@@ -348,6 +376,8 @@
+@@ -348,6 +386,8 @@
      );
  
      always_ff @(posedge joined_clk) begin
@@ -156,7 +173,7 @@ diff -ruN a/rtl/completion_buffer.sv b/rtl/completion_buffer.sv
        joined.weight0 <= join_weight0;
        joined.alpha0  <= join_alpha0;
        joined.weight1 <= join_weight1;
-@@ -485,14 +515,25 @@
+@@ -485,14 +525,25 @@
    logic        bypass;
    logic [13:0] leave_pt0;
    logic [13:0] leave_pt1;

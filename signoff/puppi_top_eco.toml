@@ -29,7 +29,6 @@ except = [
   "cfg_pt_keep*", "u_apb_config.u_pt_keep.u_gate.u_icg",
   "u_completion_buffer.jet_data[34]_reg", "u_completion_buffer.jet_data[98]_reg",
   "u_completion_buffer.g_entry*.joined[42]_reg", "u_completion_buffer.g_entry*.joined[43]_reg",
-  "u_completion_buffer.*_gate.u_icg_eco*",
   "_43866__5", "_43867__6",
 ]
 reason = "PT_KEEP's registers and gate, the entries' keep flags, the registers of bit 34 and any new gate copy are new sinks of the clock tree; the two ties that drove bit 34 alone are removed"
@@ -52,7 +51,7 @@ max    = 2
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/puppi_top.func.sdc"]
+sdc  = ["constraints/puppi_top.func.sdc", "constraints/puppi_top_eco.func.sdc"]
 
 [[mode]]
 name = "shift"

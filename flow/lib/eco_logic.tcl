@@ -443,6 +443,8 @@ legalize_new
 # A new net with many loads gets a buffer at its loads' centre
 set fanout_buffers 0
 foreach inst $new_insts {
+  # A gate's registers are its clock tree's own sinks
+  if {[string match ICG* [[$inst getMaster] getName]]} continue
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
     set net [$iterm getNet]
@@ -481,6 +483,7 @@ write_db $build_dir/eco_1_placed.odb
 # get a delay cell ahead of the pin, as in release 1.1's ECO.
 set ::clock_tree_built 1
 read_sdc $sdc_func
+read_sdc $eco_sdc_func
 set_propagated_clock [all_clocks]
 # Start nets keep their extracted parasitics, and the new nets and those
 # that the edits changed take estimates from placement
@@ -758,6 +761,7 @@ write_spef $build_dir/6_final.spef
 read_spef $build_dir/6_final.spef
 set_propagated_clock [all_clocks]
 read_sdc $sdc_func
+read_sdc $eco_sdc_func
 set_propagated_clock [all_clocks]
 read_spef $build_dir/6_final.spef
 report_stage 6_final

@@ -27,6 +27,7 @@ import numpy as np
 sys.setrecursionlimit(100000)
 
 WORDS = 1024
+SMALL_BITS = 7
 
 # ----------------------------------------------------------------------------
 # Liberty
@@ -212,8 +213,14 @@ def leaf_value(key, generator_seed):
     words = generator.integers(0, 2 ** 64, size=(3, WORDS), dtype=np.uint64)
     value = words[0].copy()
     quarter = WORDS // 4
-    value[quarter * 2:quarter * 3] = words[0][quarter * 2:quarter * 3] & words[1][quarter * 2:quarter * 3] & words[2][quarter * 2:quarter * 3]
-    value[quarter * 3:] = words[0][quarter * 3:] | words[1][quarter * 3:] | words[2][quarter * 3:]
+    # A quarter each of sparse and dense values, and a quarter in which every
+    # bus takes small values, so that decodes of a few address or index bits
+    # against a constant come true often enough to be seen
+    value[quarter:quarter * 2] = words[0][quarter:quarter * 2] & words[1][quarter:quarter * 2] & words[2][quarter:quarter * 2]
+    value[quarter * 2:quarter * 3] = words[0][quarter * 2:quarter * 3] | words[1][quarter * 2:quarter * 3] | words[2][quarter * 2:quarter * 3]
+    bit = re.search(r"\[(\d+)\][^\[]*$", key)
+    if bit and int(bit.group(1)) >= SMALL_BITS:
+        value[quarter * 3:] = 0
     return value
 
 

@@ -53,3 +53,6 @@ set eco_fanout_buffer    BUFx6f_ASAP7_75t_L
 set eco_anchors    {cfg_pt_keep* u_completion_buffer.product*_reg u_apb_config.u_pt_keep.u_gate.u_icg u_completion_buffer.product*_reg}
 set eco_gate_peers {u_apb_config.u_pt_keep.u_gate.u_icg u_completion_buffer.u_product_gate.u_icg*}
 set eco_fanout_group     16
+
+# The ECO's own constraints, read after the top's
+set eco_sdc_func         constraints/puppi_top_eco.func.sdc
