@@ -145,6 +145,32 @@ clocked 80 ps after the product registers. The placement figure (+18.9 ps)
 had not shown this, so the trials after run 48 are judged at the global
 route instead.
 
+Sign-off of run 48
+------------------
+
+``signoff run signoff/puppi_top_eco.toml`` on run 48's database (-j 8)
+passed lock, placement, size, grid, structure, crossings, parasitics,
+corners, design, clocks, constrained, exceptions, sdc, lvs, coverage,
+macros, routing and bench, and failed these:
+
+::
+
+    FAIL  slack      setup/func/SS: -0.36201 ns, cfg_pt_keep[2]_reg/QN to u_completion_buffer.product0[27]_reg/D; 126 of 18081 endpoints miss
+    FAIL  electrical slew/func/SS: 5 pins over; worst eco_29618/A2 0.3596 ns (at most 0.32)
+    FAIL  frozen     clock_tree: 1 changes: eco_fanout_18736 (added)
+    FAIL  equiv      registers: 17 of 7812 registers' next states differ from the synthesised netlist: apb_pready_reg, apb_pslverr_reg, cfg_pt_keep[0]_reg, ...
+    FAIL  rtl        registers: 17 of 7862 registers' next states differ from the RTL
+    FAIL  gatesim    12 of 24 items passed (every run on the final netlist)
+    ERROR power, ir  the workload fails on the final netlist
+
+The 17 registers are the APB side's decode of 0x038 and ``PT_KEEP``'s own
+enable. The patch's random values had given the index 14 to too few of
+them, so nets that differ from the new logic only there were taken as its
+equals. A quarter of the values now give every bus small values, and the
+patch then finds three more changed inputs (179). The buffer in the clock
+tree was a fanout buffer on a new gate's clock output, which is now left
+to the tree.
+
 Run 49
 ------
 

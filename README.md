@@ -56,10 +56,11 @@ applies them to a copy under `build/eco`, synthesizes the patched top and
 runs the ECO stage (`flow/lib/eco_patch.py`, `flow/lib/eco_logic.tcl`) on
 release 1.1's final database. Its sign-off configuration is
 `signoff/puppi_top_eco.toml`, and `make bench-eco` runs in CI. The ECO
-trials so far are runs 45 to 49 (`runs/eco_keep.rst`): the routed
-trials miss setup by 286 to 362 ps (the last on the join compare), the patch adds 590
-cells against the plan's 250, and release 1.2 has not been built from a
-clean clone. It is not signed off.
+trials so far are runs 45 to 51 (`runs/eco_keep.rst`). The routed trials
+miss setup by 286 to 362 ps, the join compare from `fetch_pt` still misses
+by about 60 to 95 ps at the global route, and the patch adds about 600
+cells against the plan's 250. Release 1.2 has not been built from a clean
+clone, and it is not signed off.
 
 Nothing is open in `signoff/pending`. The limits that the chip team must
 know (typical-only SRAM models, DRC on part of the die and others) are
