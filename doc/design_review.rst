@@ -220,7 +220,7 @@ E2     The ECO's bench list would hold 13 runs      serious   ``stalls`` on ``pt
 E3     Routing the touched nets alone stops on      serious   The ECO routes every signal net again with      ECO run record; sign-off slack         open (13)
        DRT-1231 in the completion buffer's entry              the clock wires kept, after a setup and hold
        array                                                  round on the new paths
-E4     The frozen table fails on the new clock      serious   The new registers and their gate listed under   frozen check of ``puppi_top_eco``      open (13)
+E4     The frozen table fails on the new clock      serious   The new registers and their gate listed under   frozen check of ``puppi_top_eco``      pass (13)
        gate and the ties of bit 34                            ``clock_tree``, the ties of bit 34 under
                                                               placement
 E5     300 added cells break the top's 31,500       minor     At most 250 added, counted by kind before the   the patch's count; ``cells_added``     open (13)
@@ -280,7 +280,8 @@ pass. On the patched RTL of run 48, coverage reaches 99.82% of lines and
 patch leaves as release 1.1 had it and ``make prove-mutants`` proves
 equivalent. The netlist runs wait for the ECO's signed-off database.
 
-(13) Run 45, the first ECO trial, found the patch at 296 added cells and
-stopped at the setup repair before routing. Its record gives the count by
-kind and the paths that missed.
+(13) Runs 45 to 51 are the ECO's trials. On run 51's routed database the
+frozen and equivalence checks pass, no start cell moved and only the two
+ties of bit 34 were removed, but setup misses by 129.0 ps at SS on the join
+compare, 96 pins are over the slew limit, and 598 cells were added.
 

@@ -1,4 +1,4 @@
-Runs 45 to 49: hard-neutral keep ECO trials
+Runs 45 to 51: hard-neutral keep ECO trials
 ===========================================
 
 Run 45 applied release 1.2's RTL patch to release 1.1's routed top (the
@@ -171,8 +171,8 @@ patch then finds three more changed inputs (179). The buffer in the clock
 tree was a fanout buffer on a new gate's clock output, which is now left
 to the tree.
 
-Run 49
-------
+Runs 49 to 51
+-------------
 
 Run 49 placed the cells that are not anchored again around the anchored
 ones, and split each new net of more than 8 loads into buffered groups of
@@ -181,6 +181,42 @@ from ``PT_KEEP`` through the join compare to the product registers, and it
 was stopped before the detailed route. Hold read -57.0 ps on the scan
 inputs of the tiles, nets that the ECO does not change, whose estimates at
 the global route are known to be pessimistic.
+
+``PT_KEEP`` changes only while the engine is idle, so run 50 gave its paths
+two cycles (``constraints/puppi_top_eco.func.sdc``), with an assertion in
+the completion buffer that no join comes within two cycles of a change.
+The assertion fired on a copy of the RTL whose ``PT_KEEP`` toggled with
+``join_valid``, and passed in every run of the ECO's bench. Run 50 read
+-62.9 ps at the global route, now from ``fetch_pt`` through the same
+compare, and was stopped.
+
+Run 51 took the patch with small bus values (179 changed inputs, 427 cells)
+and left the gates' clock outputs to the tree. It read +18.9 ps setup and
++3.2 ps hold at placement, with 598 cells added, and -94.1 ps at the
+global route, and was routed (31,525 signal nets again, 848 clock nets
+kept, no violation left). A sign-off run of some checks on it
+(``--only equiv,frozen,electrical,slack,goals,structure``) gave:
+
+::
+
+    PASS  structure    7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       7 of 7 items passed
+    FAIL  electrical   slew/func/SS: 96 pins over; worst u_completion_buffer.g_entry[17].joined[42]_reg/SE 0.403 ns (at most 0.32)
+    FAIL  slack        setup/func/SS: -0.12904 ns, u_completion_buffer.fetch_pt0[2]_reg/QN to u_completion_buffer.product0[27]_reg/D; 73 of 18081 endpoints miss
+    FAIL  goals        cells_added 598 (at most 250)
+
+The layout picture of run 51 is ``runs/puppi_top_eco_route_51.png``; a view
+of the spine's east end with the new cells marked is not yet made.
+
+The equivalence of the patched netlist with the patched top's synthesis now
+holds, and the frozen check passes with the new registers, gate and ties
+listed: no start cell moved, 2 removed, 1 resized, 19,859 nets rerouted.
+Hold is +8.4 ps at FF and setup +240.3 ps at FF. At SS the join compare
+still misses by 129.0 ps: ``fetch_pt``'s own net now reaches the compare
+through an INVx1 that drives 16.9 fF (159 ps), and the compare keeps ten
+levels. The scan enable of each new flag was taken from the nearest start
+flop's net, which then drove 403 ps edges.
 
 Check of the patch
 ------------------
@@ -191,14 +227,11 @@ made an AND, 16 of the 176 changed inputs differed and the script exited 1.
 Still open
 ----------
 
-The ECO does not yet meet timing, so release 1.2 is neither routed clean
-nor signed off. The join compare launches from ``PT_KEEP``'s registers
-through about 15 levels of the synthesized carry chain to 30 product bits
-and 62 flags. ``PT_KEEP`` changes only while the engine is idle, so these
-paths can take two cycles, with an assertion in the RTL that no join meets
-a change and a written reason in the ECO's own constraints; the path from
-``fetch_pt`` through the same compare must then be measured. The patch
-also adds 421 cells before repair and 590 after, against the plan's 250:
-the two compares, the forced product bits (two cells a bit where only the
-inverted pT is at hand) and the read-back take most of them.
-
+Release 1.2 is neither timed clean nor signed off. The next attempt sizes
+or duplicates the inverters that the patch puts on start nets, maps the
+join compare for its arrival times rather than taking the synthesized
+carry chain, and gives the new flags' scan enable its own buffered branch.
+The patch adds 427 cells before repair and about 600 after, against the
+plan's 250: the two compares, the forced product bits (two cells a bit
+where only the inverted pT is at hand), the 62 keep flags and their read,
+and the read-back take most of them.

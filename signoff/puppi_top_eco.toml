@@ -45,6 +45,10 @@ max    = 0
 figure = "cells_removed"           # the ties of bit 34
 max    = 2
 
+[[goal]]
+figure = "nets_rerouted"           # every signal net is routed again, 31,525 in run 51
+max    = 31525
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------

@@ -56,10 +56,10 @@ applies them to a copy under `build/eco`, synthesizes the patched top and
 runs the ECO stage (`flow/lib/eco_patch.py`, `flow/lib/eco_logic.tcl`) on
 release 1.1's final database. Its sign-off configuration is
 `signoff/puppi_top_eco.toml`, and `make bench-eco` runs in CI. The ECO
-trials so far are runs 45 to 51 (`runs/eco_keep.rst`). The routed trials
-miss setup by 286 to 362 ps, the join compare from `fetch_pt` still misses
-by about 60 to 95 ps at the global route, and the patch adds about 600
-cells against the plan's 250. Release 1.2 has not been built from a clean
+trials so far are runs 45 to 51 (`runs/eco_keep.rst`). The last routed
+trial (run 51) passes the frozen and equivalence checks but misses setup by
+129.0 ps at SS on the join compare, has 96 pins over the slew limit, and
+adds 598 cells against the plan's 250. Release 1.2 has not been built from a clean
 clone, and it is not signed off.
 
 Nothing is open in `signoff/pending`. The limits that the chip team must
