@@ -1,4 +1,4 @@
-Runs 45 to 51: hard-neutral keep ECO trials
+Runs 45 to 52: hard-neutral keep ECO trials
 ===========================================
 
 Run 45 applied release 1.2's RTL patch to release 1.1's routed top (the
@@ -224,13 +224,20 @@ Check of the patch
 The patch's own check was seen to fail once: with the OR of each OR form
 made an AND, 16 of the 176 changed inputs differed and the script exited 1.
 
+Run 52
+------
+
+Run 52 gives the patch's inverters on start nets an x3 drive and the new
+registers on each scan enable net a buffer of their own. It read +18.9 ps
+setup and +3.2 ps hold at placement, with 604 cells added, and -28.1 ps at
+the global route, against run 51's -94.1 ps there.
+
 Still open
 ----------
 
-Release 1.2 is neither timed clean nor signed off. The next attempt sizes
-or duplicates the inverters that the patch puts on start nets, maps the
-join compare for its arrival times rather than taking the synthesized
-carry chain, and gives the new flags' scan enable its own buffered branch.
+Release 1.2 is neither timed clean nor signed off. Beyond run 52, the join
+compare is to be mapped for its arrival times rather than taken as the
+synthesized carry chain.
 The patch adds 427 cells before repair and about 600 after, against the
 plan's 250: the two compares, the forced product bits (two cells a bit
 where only the inverted pT is at hand), the 62 keep flags and their read,

@@ -26,7 +26,7 @@ exec $eco_python flow/lib/eco_patch.py \
   --start $build_dir/eco_start.v --new $build_dir/1_synth_flat.v \
   --liberty {*}$liberty_args \
   --constant {*}$eco_constant_ports --clock {*}$eco_clock_ports --inserted {*}$eco_inserted_ports \
-  --tie-low [kit_cell TIELOx1 RVT] --inverter [kit_cell INVx1 RVT] \
+  --tie-low [kit_cell TIELOx1 RVT] --inverter [kit_cell INVx3 RVT] \
   --or-gate [kit_cell OR2x2 RVT] --and-gate [kit_cell AND2x2 RVT] \
   --and-or-gate [kit_cell AO21x1 RVT] --mux-gate [kit_cell AO22x1 RVT] \
   --edits $build_dir/eco_edits.txt --report $report_dir/eco_patch.txt >@ stdout 2>@ stderr
@@ -384,6 +384,7 @@ proc gate_registers {gate} {
 }
 
 set clock_copies 0
+set scan_enable_loads {}
 foreach pair $clock_of {
   lassign $pair register gate
   set inst [find_inst $register]
@@ -416,7 +417,24 @@ foreach pair $clock_of {
   connect_pin $inst CLK $clock_net
   set peer [nearest_inst $inst SDFH*]
   connect_pin $inst SE [[$peer findITerm SE] getNet]
+  dict lappend scan_enable_loads [[$peer findITerm SE] getNet] $inst
 }
+
+# The new registers on one scan enable net take it through a buffer of
+# their own, so the start registers on it keep their edges
+set scan_enable_buffers 0
+dict for {net insts} $scan_enable_loads {
+  if {[llength $insts] < 2} continue
+  set xs [lmap inst $insts {lindex [inst_centre $inst] 0}]
+  set ys [lmap inst $insts {lindex [inst_centre $inst] 1}]
+  set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu_per_um)}] \
+                  [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu_per_um)}]]
+  set pins [lmap inst $insts {string cat [string map {\\ {}} [$inst getName]] /SE}]
+  insert_buffer -buffer_cell $eco_fanout_buffer -load_pins [get_pins $pins] -location $location \
+    -buffer_name eco_scan_enable_$scan_enable_buffers -net_name eco_scan_enable_net_$scan_enable_buffers
+  incr scan_enable_buffers
+}
+puts "eco: $scan_enable_buffers scan enable buffers"
 
 # ----------------------------------------------------------------------------
 # Scan

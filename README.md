@@ -56,7 +56,7 @@ applies them to a copy under `build/eco`, synthesizes the patched top and
 runs the ECO stage (`flow/lib/eco_patch.py`, `flow/lib/eco_logic.tcl`) on
 release 1.1's final database. Its sign-off configuration is
 `signoff/puppi_top_eco.toml`, and `make bench-eco` runs in CI. The ECO
-trials so far are runs 45 to 51 (`runs/eco_keep.rst`). The last routed
+trials so far are runs 45 to 52 (`runs/eco_keep.rst`). The last routed
 trial (run 51) passes the frozen and equivalence checks but misses setup by
 129.0 ps at SS on the join compare, has 96 pins over the slew limit, and
 adds 598 cells against the plan's 250. Release 1.2 has not been built from a clean
