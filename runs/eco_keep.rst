@@ -230,7 +230,13 @@ Run 52
 Run 52 gives the patch's inverters on start nets an x3 drive and the new
 registers on each scan enable net a buffer of their own. It read +18.9 ps
 setup and +3.2 ps hold at placement, with 604 cells added, and -28.1 ps at
-the global route, against run 51's -94.1 ps there.
+the global route, against run 51's -94.1 ps there. Routed and extracted, the
+flow's own report read -106.5 ps at SS (run 51: -129.0 ps), now at
+``u_apb_config.response_rdata[7]_reg/D``, the read-back of ``PT_KEEP``
+from beside the product registers, and -95.6 ps at the enable of
+``PT_KEEP``'s gate, both long paths between the two ends of the spine. The
+top then holds 31,850 cells of its own, above the 31,500 of the target. No
+sign-off check was run on it.
 
 Still open
 ----------

@@ -101,8 +101,8 @@ Run   Level       Stage        WNS (ps)   TNS (ps)  Hold    Overflow  DRC    Are
       ECO         route                                                                 keep ECO trials`_
 51    puppi_top   sign-off     -129.0     -3,203    +8.4    --        0      --         `Runs 45 to 52: hard-neutral
       ECO         (part)                                                                keep ECO trials`_
-52    puppi_top   global       -28.1      --        --      --        --     --         `Runs 45 to 52: hard-neutral
-      ECO         route                                                                 keep ECO trials`_
+52    puppi_top   GDS          -106.5     --        --      --        --     --         `Runs 45 to 52: hard-neutral
+      ECO                                                                               keep ECO trials`_
 ====  ==========  ===========  =========  ========  ======  ========  =====  =========  ===========================
 
 (1) Unplaced estimate with ideal wires and RVT cells only.
