@@ -81,7 +81,7 @@ early-top: build/puppi_top/1_synth.v
 # ----------------------------------------------------------------------------
 
 ci:
-	scripts/run_tests.sh model-check cases-check bench-top bench-tile bench-eco coverage mutants prove-mutants \
+	scripts/run_tests.sh model-check cases-check bench-top bench-tile bench-eco prove-keep-compare coverage mutants prove-mutants \
 	  puppi_tile-place puppi_tile-check-floorplan early-tile early-top
 
 # Every level to GDS, the command on each, then the project's own checks.
@@ -91,7 +91,8 @@ signoff:
 	scripts/run_tests.sh puppi_tile-views puppi_top puppi_top_eco signoff-tile signoff-top signoff-eco \
 	  measure puppi_tile-measure-power puppi_top-measure-power \
 	  four-state-rtl four-state-netlist puppi_tile-scan-shift puppi_top-scan-shift \
-	  measure-eco puppi_top_eco-measure-power four-state-rtl-eco four-state-netlist-eco puppi_top_eco-scan-shift
+	  measure-eco puppi_top_eco-measure-power four-state-rtl-eco four-state-netlist-eco puppi_top_eco-scan-shift \
+	  prove-keep-compare
 
 signoff-tile:
 	$(SIGNOFF) run signoff/puppi_tile.toml -j $(JOBS) --record --out build/signoff/puppi_tile

@@ -203,10 +203,9 @@ Release 1.2 review
 
 The plan of the hard-neutral keep was reviewed against the requirements,
 release 1.1's repository and the sign-off command's notes on ECOs. The
-findings below were checked against the files that they cite. The review
-of the changed specification itself, by a reviewer who had no part in it,
-was made by a reviewer who had no part in it, and its findings follow the
-plan's, as F1 to F6.
+findings below were checked against the files that they cite. The changed
+specification itself was then reviewed by a reviewer who had no part in
+it, and its findings follow the plan's, as F1 to F6.
 
 =====  ===========================================  ========  ==============================================  =====================================  ==========
 No.    Failing case                                 Severity  Fix                                             Covered by                             Result
@@ -229,9 +228,10 @@ F1     The output compare follows the entry read,   serious   The join cycle's d
        which has 187.2 ps in run 43, and the trial            entry beside the weight and read with it, so    and bit 34, SS and FF; flat timing
        missed by 25.9 ps at placement (286.3 ps               no compare follows the leaving pT
        routed in run 46)
-F2     The path from ``PT_KEEP`` to the compares    serious   The ECO places the registers at the centre of   ECO sign-off slack; frozen check       open (13)
-       missed by 696.3 ps in run 45                           their loads and hangs their gate on the
-                                                              nearest gate's leaf
+F2     The path from ``PT_KEEP`` to the compares    serious   ``PT_KEEP`` stands with apb_config's idle       ECO sign-off slack; frozen check       open (13)
+       missed by 696.3 ps in run 45                           registers on their gates' leaf, and its paths
+                                                              to the join take two cycles (multicycle with
+                                                              an RTL assertion)
 F3     The latency table put pT x w at t+26, the    minor     Rows split into byte select (t+26), partial     document                               pass
        keep table at t+27                                     product (t+27), sum and output (t+28)
 F4     Bit 34 is held by a register, so with        minor     The interface states the equality for beats     four-state simulation of the ECO;      pass
@@ -239,9 +239,11 @@ F4     Bit 34 is held by a register, so with        minor     The interface stat
        ``jet_valid`` is low
 F5     Register fields and the rule are given in    minor     Left as it stands: each document states what    document                               not a fault
        three documents                                        its reader needs, and none contradicts another
-F6     The traffic tests only ``PT_KEEP`` = 6760    minor     Not yet made: cases at thresholds 1 and 16383   bench ``pt_keep``                      open
-                                                              and a rewrite of the threshold between
-                                                              traffic
+F6     The traffic tests only ``PT_KEEP`` = 6760    minor     The compare is proved equal to the rule for     ``make prove-keep-compare``; bench     open
+                                                              every pT and threshold, 1 and 16383 among       ``pt_keep``
+                                                              them. Traffic at those thresholds, and a
+                                                              rewrite of the threshold between traffic,
+                                                              is not run
 =====  ===========================================  ========  ==============================================  =====================================  ==========
 
 (5) The tile's bench passed on the gated pair unit (24 cycles per region,

@@ -774,9 +774,15 @@ did not fit (runs 46 and 47).
 
 ``PT_KEEP`` is written only while the engine is idle and is cleared by the
 core reset, so it holds still from long before the first join of any
-traffic. Its paths through the join compare therefore take two cycles, a
-multicycle path of the ECO's own constraints, and the completion buffer
-asserts that no join comes within two cycles of a change of ``PT_KEEP``.
+traffic. Its paths through the join compare to the product registers and
+the keep flags therefore take two cycles, a multicycle path of the ECO's
+own constraints, and the completion buffer asserts that no join comes
+within two cycles of a change of ``PT_KEEP`` or of its enable. The register
+stands in ``apb_config`` with the other idle registers, so that its write,
+its clock gate's enable and its read-back stay within one cycle there, and
+only the two-cycle paths cross the spine. The compare is a tree of bit
+pairs (four levels) rather than a borrow chain, since it follows the fetch
+register in the join cycle.
 
 No cycle count changes. Buffer read to output stays 28 cycles and the
 credit return 3 cycles, the rules of the interface's "Neutral buffer reads"

@@ -64,7 +64,7 @@ diff -ruN a/rtl/apb_config.sv b/rtl/apb_config.sv
 +    .rst       (rst),
 +    .test_se   (test_se),
 +    .write     (write_allowed & select_pt_keep),
-+    .read      (select_pt_keep),
++    .read      (select_pt_keep & ~access_write),
 +    .wdata     (access_wdata[13:0]),
 +    .threshold (cfg_pt_keep),
 +    .enabled   (cfg_pt_keep_enabled),
@@ -104,7 +104,7 @@ diff -ruN a/rtl/completion_buffer.sv b/rtl/completion_buffer.sv
      logic [7:0]  weight0;
      logic [12:0] alpha0;
      logic [7:0]  weight1;
-@@ -188,6 +192,16 @@
+@@ -188,6 +192,17 @@
      end
    end
  
@@ -113,15 +113,16 @@ diff -ruN a/rtl/completion_buffer.sv b/rtl/completion_buffer.sv
 +  // join may come in the two cycles after a change.
 +  always_ff @(posedge clk) begin
 +    if (reset_n_pin && !rst) begin
-+      assert (!(join_valid && ($changed(cfg_pt_keep) || $past($changed(cfg_pt_keep)))));
-+      assert (!(join_valid && ($changed(cfg_pt_keep_enabled) || $past($changed(cfg_pt_keep_enabled)))));
++      assert (!(join_valid && (cfg_pt_keep != $past(cfg_pt_keep) || $past(cfg_pt_keep) != $past(cfg_pt_keep, 2))));
++      assert (!(join_valid && (cfg_pt_keep_enabled != $past(cfg_pt_keep_enabled)
++                               || $past(cfg_pt_keep_enabled) != $past(cfg_pt_keep_enabled, 2))));
 +    end
 +  end
 +
    // ==========================================================================
    // pT fetch and weighting
    // ==========================================================================
-@@ -260,6 +274,10 @@
+@@ -260,6 +275,10 @@
    logic [21:0] product_sum1;
    logic [13:0] weighted_pt0;
    logic [13:0] weighted_pt1;
@@ -132,7 +133,7 @@ diff -ruN a/rtl/completion_buffer.sv b/rtl/completion_buffer.sv
    logic        product_clk;
  
    always_ff @(posedge clk) begin
-@@ -277,9 +295,29 @@
+@@ -277,9 +296,29 @@
      .gated_clk (product_clk)
    );
  
@@ -164,7 +165,7 @@ diff -ruN a/rtl/completion_buffer.sv b/rtl/completion_buffer.sv
    end
  
    assign product_sum0 = product0[21:0] + product0[43:22];
-@@ -348,6 +386,8 @@
+@@ -348,6 +387,8 @@
      );
  
      always_ff @(posedge joined_clk) begin
@@ -173,7 +174,7 @@ diff -ruN a/rtl/completion_buffer.sv b/rtl/completion_buffer.sv
        joined.weight0 <= join_weight0;
        joined.alpha0  <= join_alpha0;
        joined.weight1 <= join_weight1;
-@@ -485,14 +525,25 @@
+@@ -485,14 +526,25 @@
    logic        bypass;
    logic [13:0] leave_pt0;
    logic [13:0] leave_pt1;
@@ -204,7 +205,7 @@ diff -ruN a/rtl/completion_buffer.sv b/rtl/completion_buffer.sv
 diff -ruN a/rtl/keep_compare.sv b/rtl/keep_compare.sv
 --- a/rtl/keep_compare.sv
 +++ b/rtl/keep_compare.sv
-@@ -0,0 +1,14 @@
+@@ -0,0 +1,49 @@
 +// ============================================================================
 +// keep_compare.sv  Hard-neutral keep rule on one pT
 +// ============================================================================
@@ -216,20 +217,52 @@ diff -ruN a/rtl/keep_compare.sv b/rtl/keep_compare.sv
 +  output logic        keep
 +);
 +
-+  assign keep = enabled & (pt >= threshold);
++  // The compare sits in the join cycle after the pT fetch, so it is built
++  // as a tree of bit pairs (four levels) instead of a borrow chain
++  logic [15:0] greater0;
++  logic [15:0] equal0;
++  logic [7:0]  greater1;
++  logic [7:0]  equal1;
++  logic [3:0]  greater2;
++  logic [3:0]  equal2;
++  logic [1:0]  greater3;
++  logic [1:0]  equal3;
++  logic        greater4;
++  logic        equal4;
++
++  // Bit flags
++  assign greater0 = {2'b00, pt & ~threshold};
++  assign equal0   = {2'b11, ~(pt ^ threshold)};
++
++  // Pair merges, upper half first
++  always_comb begin
++    for (int i = 0; i < 8; i++) begin
++      greater1[i] = greater0[2 * i + 1] | (equal0[2 * i + 1] & greater0[2 * i]);
++      equal1[i]   = equal0[2 * i + 1] & equal0[2 * i];
++    end
++    for (int i = 0; i < 4; i++) begin
++      greater2[i] = greater1[2 * i + 1] | (equal1[2 * i + 1] & greater1[2 * i]);
++      equal2[i]   = equal1[2 * i + 1] & equal1[2 * i];
++    end
++    for (int i = 0; i < 2; i++) begin
++      greater3[i] = greater2[2 * i + 1] | (equal2[2 * i + 1] & greater2[2 * i]);
++      equal3[i]   = equal2[2 * i + 1] & equal2[2 * i];
++    end
++    greater4 = greater3[1] | (equal3[1] & greater3[0]);
++    equal4   = equal3[1] & equal3[0];
++  end
++
++  assign keep = enabled & (greater4 | equal4);
 +
 +endmodule
 diff -ruN a/rtl/pt_keep_register.sv b/rtl/pt_keep_register.sv
 --- a/rtl/pt_keep_register.sv
 +++ b/rtl/pt_keep_register.sv
-@@ -0,0 +1,40 @@
+@@ -0,0 +1,37 @@
 +// ============================================================================
 +// pt_keep_register.sv  PT_KEEP threshold register and read-back
 +// ============================================================================
 +
-+// Synthesized as a block of its own, so that the read multiplexer that it
-+// joins keeps the structure that release 1.1 was routed with
-+(* keep_hierarchy *)
 +module pt_keep_register (
 +  input  logic        clk,
 +  input  logic        rst,

@@ -6,7 +6,7 @@
 ECO_PATCHES := eco/rtl.patch eco/puppi_tb.patch
 ECO_SOURCES := $(wildcard rtl/*.sv) tb/puppi_tb.sv
 
-.PHONY: eco-sources puppi_top_eco bench-eco signoff-eco early-eco
+.PHONY: eco-sources puppi_top_eco bench-eco signoff-eco early-eco prove-keep-compare
 
 # ----------------------------------------------------------------------------
 # Patched copy of the RTL and the bench
@@ -40,7 +40,7 @@ $(eval $(call flow_stage,puppi_top_eco,synth,1_synth.v,build/eco/.patched,\
 
 $(eval $(call flow_stage,puppi_top_eco,eco,6_final.odb,build/puppi_top_eco/1_synth.v,\
   build/puppi_top/6_final.odb $(FLOW_COMMON) $(FLOW_LIB)/eco_logic.tcl $(FLOW_LIB)/eco_patch.py \
-  $(FLOW_LIB)/spef_without.py constraints/puppi_top_eco.func.sdc \
+  $(FLOW_LIB)/spef_without.py $(FLOW_LIB)/eco_picture.py constraints/puppi_top_eco.func.sdc \
   $(FLOW_LIB)/stream.py $(ECO_SETUP) $(puppi_top_sdc) $(puppi_top_views),\
   $(OPENROAD_VERSION),$(call run_openroad,eco_logic)))
 
@@ -51,6 +51,10 @@ puppi_top_eco: puppi_top_eco-eco
 # ----------------------------------------------------------------------------
 bench-eco: build/eco/.patched
 	$(SIGNOFF) run signoff/puppi_top_eco.toml -j $(JOBS) --only lock,design,bench --out build/signoff/puppi_top_eco.bench
+
+# The join compare equals the rule for every input
+prove-keep-compare: build/eco/.patched
+	$(YOSYS) -q -s scripts/prove_keep_compare.ys
 
 early-eco: build/puppi_top_eco/1_synth.v
 	$(SIGNOFF) run signoff/puppi_top_eco.toml -j $(JOBS) --early build/puppi_top_eco/1_synth.v --out build/signoff/puppi_top_eco.early

@@ -16,11 +16,11 @@ gds   = "build/puppi_top_eco/6_final.gds"
 # ----------------------------------------------------------------------------
 # The ECO adds the keep logic and its registers, stitched into the chains of
 # their clock and clocked from the tree that release 1.1 built: PT_KEEP's
-# fourteen registers on a new gate on the product gate's leaf, each entry's
-# two keep flags on that entry's gate copies, and bit 34 of each lane on the
-# output register's gate copies, with a new copy where one would pass 20
-# registers. The ties that drove bit 34 alone are removed, and their port
-# buffers take the new logic.
+# fourteen registers on a new gate on the leaf of apb_config's gates, each
+# entry's two keep flags on that entry's gate copies, and bit 34 of each
+# lane on the output register's gate copies, with a new copy where one
+# would pass 20 registers. The ties that drove bit 34 alone are removed, and
+# their port buffers take the new logic.
 
 [frozen]
 start  = "build/puppi_top/6_final.odb"

@@ -176,8 +176,56 @@ proc inst_centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Registers of eco_remote_sources launch multicycle paths, and so does any
+# new cell whose every input comes from them or from such a cell. Such
+# cells pull no other cell, unless it has no other neighbour, so that the
+# long wires fall on the multicycle paths.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc mark_remote {insts} {
+  global eco_remote_sources is_remote_inst
+  array set is_remote_inst {}
+  foreach inst $insts {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach pattern $eco_remote_sources {
+      if {[string match $pattern $name]} {
+        set is_remote_inst($inst) 1
+      }
+    }
+  }
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst $insts {
+      if {[info exists is_remote_inst($inst)] || [[$inst getMaster] isSequential]} continue
+      set inputs 0
+      set remote 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        incr inputs
+        set driver [driver_of [$iterm getNet]]
+        if {$driver ne "" && [info exists is_remote_inst($driver)]} {
+          incr remote
+        }
+      }
+      if {$inputs && $remote == $inputs} {
+        set is_remote_inst($inst) 1
+        set changed 1
+      }
+    }
+  }
+  puts "eco: [array size is_remote_inst] cells on the multicycle side"
+}
+
 proc place_at_neighbours {insts passes {held {}}} {
-  global is_new
+  global is_new is_remote_inst
   array set placed {}
   foreach inst $held {
     set placed($inst) 1
@@ -186,6 +234,8 @@ proc place_at_neighbours {insts passes {held {}}} {
     foreach inst $insts {
       set xs {}
       set ys {}
+      set remote_xs {}
+      set remote_ys {}
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} continue
@@ -194,9 +244,18 @@ proc place_at_neighbours {insts passes {held {}}} {
           if {$peer eq $inst} continue
           if {[info exists is_new($peer)] && ![info exists placed($peer)]} continue
           lassign [inst_centre $peer] x y
-          lappend xs $x
-          lappend ys $y
+          if {[info exists is_remote_inst($peer)]} {
+            lappend remote_xs $x
+            lappend remote_ys $y
+          } else {
+            lappend xs $x
+            lappend ys $y
+          }
         }
+      }
+      if {![llength $xs]} {
+        set xs $remote_xs
+        set ys $remote_ys
       }
       if {[llength $xs]} {
         $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
@@ -243,6 +302,7 @@ foreach pair $clock_of {
   }
 }
 
+mark_remote $new_insts
 place_at_neighbours $new_insts 6
 
 # New cells of a pattern in eco_anchors go beside the start cells of its
@@ -439,17 +499,54 @@ puts "eco: $scan_enable_buffers scan enable buffers"
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
-# Each new register goes into a chain of its clock ahead of the nearest
-# start register, which then shifts from the new one
+# The new registers of one clock net form a run, in order of place, that
+# goes into a chain ahead of the nearest start register on that net (or of
+# its clock, when the net has none). Each link inside the run then shifts
+# between registers of one leaf, where hold needs no delay cell.
+set scan_runs {}
 foreach inst $new_registers {
-  set peer [nearest_inst $inst SDFH* [clock_port [$inst findITerm CLK]]]
-  connect_pin $inst SI [[$peer findITerm SI] getNet]
-  set qn [$inst findITerm QN]
-  if {[$qn getNet] eq "NULL"} {
-    connect_pin $inst QN [net_for "[$inst getName]_scan"]
+  dict lappend scan_runs [[$inst findITerm CLK] getNet] $inst
+}
+
+proc distance {a b} {
+  lassign [inst_centre $a] ax ay
+  lassign [inst_centre $b] bx by
+  expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+dict for {clock_net insts} $scan_runs {
+  set run [list [lindex $insts 0]]
+  set left [lrange $insts 1 end]
+  while {[llength $left]} {
+    set next [lindex [lsort -command {apply {{a b} {
+      expr {[distance [lindex $::run end] $a] - [distance [lindex $::run end] $b]}
+    }}} $left] 0]
+    lappend run $next
+    set left [lsearch -all -inline -not -exact $left $next]
   }
-  connect_pin $peer SI [$qn getNet]
-  puts "eco: [$inst getName] shifts into [$peer getName]"
+  set last [lindex $run end]
+  set peer ""
+  foreach iterm [$clock_net getITerms] {
+    set other [$iterm getInst]
+    if {![info exists is_start($other)] || ![string match SDFH* [[$other getMaster] getName]]} continue
+    if {$peer eq "" || [distance $last $other] < [distance $last $peer]} {
+      set peer $other
+    }
+  }
+  if {$peer eq ""} {
+    set peer [nearest_inst $last SDFH* [clock_port [$last findITerm CLK]]]
+  }
+  set shift_net [[$peer findITerm SI] getNet]
+  foreach inst $run {
+    connect_pin $inst SI $shift_net
+    set qn [$inst findITerm QN]
+    if {[$qn getNet] eq "NULL"} {
+      connect_pin $inst QN [net_for "[$inst getName]_scan"]
+    }
+    set shift_net [$qn getNet]
+  }
+  connect_pin $peer SI $shift_net
+  puts "eco: [llength $run] registers on [$clock_net getName] shift into [$peer getName]"
 }
 
 global_connect
@@ -773,6 +870,18 @@ check_placement
 write_db $build_dir/6_final.odb.part
 write_verilog $build_dir/6_final.v
 write_def $build_dir/6_final.def
+
+# Every cell that the ECO added, fill aside, for the run record's picture
+set channel [open $report_dir/eco_new_cells.txt w]
+foreach inst [$block_db getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[info exists is_start($inst)] || [regexp {FILLER|DECAP|TAP} $master]} continue
+  set box [$inst getBBox]
+  puts $channel [format "%s %s %.3f %.3f %.3f %.3f" [$inst getName] $master \
+    [expr {[$box xMin] / double($dbu_per_um)}] [expr {[$box yMin] / double($dbu_per_um)}] \
+    [expr {[$box xMax] / double($dbu_per_um)}] [expr {[$box yMax] / double($dbu_per_um)}]]
+}
+close $channel
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
 
@@ -799,5 +908,8 @@ exec $::env(KLAYOUT) -zz -r flow/lib/stream.py -rd block_gds_files=[join $block_
   -rd top_cell=$design_name \
   -rd out_file=$build_dir/6_final.gds \
   -rd image_file=$report_dir/layout.png >@ stdout 2>@ stderr
+exec $::env(KLAYOUT) -zz -r flow/lib/eco_picture.py -rd gds_file=$build_dir/6_final.gds \
+  -rd cells_file=$report_dir/eco_new_cells.txt -rd window=[join $eco_picture_window ,] \
+  -rd image_file=$report_dir/eco_new_cells.png >@ stdout 2>@ stderr
 
 file rename -force $build_dir/6_final.odb.part $build_dir/6_final.odb

@@ -10,18 +10,26 @@ set eco_source_dir build/eco
 set rtl_files [linsert $rtl_files end-1 rtl/keep_compare.sv rtl/pt_keep_register.sv]
 set rtl_files [lmap file $rtl_files {file join $eco_source_dir $file}]
 
-# The ECO's new blocks stay modules of their own in synthesis, so that the
-# logic around them keeps release 1.1's structure and the patch finds it in
-# the routed netlist. The elaborator drops attributes, so in a synthesis
-# session they are set right after the first command that follows
-# elaboration in flow/lib/synth.tcl.
-set eco_kept_modules {keep_compare pt_keep_register}
+# The outputs of the new terms stay wires in synthesis, so that ABC doesn't
+# fold them into release 1.1's cones and the patch finds each one whole on
+# the routed net that it joins. The elaborator drops attributes, so in a
+# synthesis session they are set right after the first command that
+# follows elaboration in flow/lib/synth.tcl.
+# The join compare's levels are kept too, or ABC maps it back into a
+# borrow chain of ten levels.
+set eco_kept_wires {
+  u_apb_config.pt_keep_rdata
+  u_completion_buffer.join_keep0 u_completion_buffer.join_keep1
+  u_completion_buffer.u_join_keep*.greater[1-4] u_completion_buffer.u_join_keep*.equal[1-4]
+}
 if {[info commands chformal] ne ""} {
-  proc eco_keep_modules {args} {
-    global eco_kept_modules
-    setattr -mod -set keep_hierarchy 1 {*}$eco_kept_modules
+  proc eco_keep_wires {args} {
+    global eco_kept_wires
+    foreach wire $eco_kept_wires {
+      setattr -set keep 1 w:$wire
+    }
   }
-  trace add execution chformal leave eco_keep_modules
+  trace add execution chformal leave eco_keep_wires
 }
 
 # ----------------------------------------------------------------------------
@@ -47,12 +55,18 @@ set eco_hold_margin_ps   $route_hold_margin_ps
 set eco_fanout_limit     8
 set eco_fanout_buffer    BUFx6f_ASAP7_75t_L
 
-# PT_KEEP feeds the four compares of the completion buffer, so its registers
-# and gate stand beside the product registers, and the gate takes the
-# product gate's leaf, where the registers that it launches to are clocked
-set eco_anchors    {cfg_pt_keep* u_completion_buffer.product*_reg u_apb_config.u_pt_keep.u_gate.u_icg u_completion_buffer.product*_reg}
-set eco_gate_peers {u_apb_config.u_pt_keep.u_gate.u_icg u_completion_buffer.u_product_gate.u_icg*}
+# PT_KEEP stands with the other idle registers of apb_config, where it is
+# written and read back, and its gate takes their gates' leaf. Only its
+# two-cycle paths to the join compares cross the spine, so cells on them
+# are placed by their other neighbours.
+set eco_anchors        {cfg_pt_keep* cfg_pt_band2*_reg u_apb_config.u_pt_keep.u_gate.u_icg u_apb_config.u_pt_band2_gate.u_icg}
+set eco_gate_peers     {u_apb_config.u_pt_keep.u_gate.u_icg u_apb_config.u_pt_band2_gate.u_icg}
+set eco_remote_sources {cfg_pt_keep*}
 set eco_fanout_group     16
+
+# Window of the new cells' picture in um: the spine from apb_config to the
+# east edge
+set eco_picture_window {230 40 490 130}
 
 # The ECO's own constraints, read after the top's
 set eco_sdc_func         constraints/puppi_top_eco.func.sdc
