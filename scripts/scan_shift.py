@@ -522,7 +522,11 @@ def main():
             netlists.append(os.path.join(work, f"{hard}.v"))
             write_netlist(odb, netlists[-1], work)
 
-    design = Design(parse_netlist(netlists), block)
+    # The ECO's level keeps the top's module name
+    names = block_setting(block, "design_name")
+    if len(names) != 1:
+        raise CheckError(f"flow/{block}/setup.tcl gives no design_name")
+    design = Design(parse_netlist(netlists), names[0])
     for hard in hard_blocks:
         if hard not in design.modules:
             raise CheckError(f"no netlist of the hardened block {hard}")
