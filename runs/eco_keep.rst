@@ -1,4 +1,4 @@
-Runs 45 to 52: hard-neutral keep ECO trials
+Runs 45 to 54: hard-neutral keep ECO trials
 ===========================================
 
 Run 45 applied release 1.2's RTL patch to release 1.1's routed top (the
@@ -237,6 +237,67 @@ from beside the product registers, and -95.6 ps at the enable of
 ``PT_KEEP``'s gate, both long paths between the two ends of the spine. The
 top then holds 31,850 cells of its own, above the 31,500 of the target. No
 sign-off check was run on it.
+
+Run 53
+------
+
+Run 52's two misses were long paths that the placement had made: the
+read-back of ``PT_KEEP`` and its gate's enable ran from ``apb_config``
+(x = 255 um) to the registers beside the product registers (x = 447 um)
+and back. Run 53 changes four things, each read at the global route first:
+
+* ``PT_KEEP``'s registers stand beside ``cfg_pt_band2`` and its gate takes
+  ``u_pt_band2_gate``'s leaf, so the write, the gate's enable and the
+  read-back stay in ``apb_config``. Only the paths to the join cross the
+  spine, and the multicycle of ``constraints/puppi_top_eco.func.sdc`` now
+  names them alone (``-to`` the product registers and the entries' keep
+  flags). New cells fed only from ``PT_KEEP`` no longer pull the other new
+  cells towards ``apb_config``.
+* The join compare is a tree of bit pairs in ``keep_compare.sv``, and its
+  levels stay wires in synthesis (``eco_kept_wires``), since ABC had mapped
+  the tree back into a chain of ten levels. ``make prove-keep-compare``
+  proves it equal to ``enabled & (pt >= threshold)`` for every input, and
+  failed on a copy whose last merge had lost its equal term.
+* The read-back is gated by the read itself (``select_pt_keep &
+  ~access_write``), so the response register's new input is its old one
+  OR'ed with the kept wire ``pt_keep_rdata``, and the patch no longer copies
+  release 1.1's read multiplexer, whose ``u_input_writer.mode_q`` terms had
+  sent one bit to the west end and back.
+* The new registers of each clock net go into a chain as one run, in order
+  of place, ahead of the nearest start register of that net. The links
+  inside a run join registers of one leaf: 4 delay cells instead of 73.
+
+The assertion of the two-cycle paths was written with ``$changed``, which
+the elaborator of the ECO's synthesis does not know. Runs 51 and 52 had
+used a netlist synthesized before it, so ``make puppi_top_eco`` from a
+clean build would have stopped there. It now uses ``$past``, and it fired
+on the copy of the RTL whose ``PT_KEEP`` toggles with ``join_valid``
+(12 runs of the ECO's bench failed on it) and passed in every run of the
+ECO's bench on the patched RTL.
+
+At the global route the worst setup was +112.8 ps (run 52: -28.1 ps),
+with 494 cells added. Routed and extracted, ``signoff run
+signoff/puppi_top_eco.toml`` (-j 8) gave 28 checks passed, among them
+slack, frozen, equiv, rtl, gatesim, mutants, coverage, drc, lvs, power and
+ir, and these failed:
+
+::
+
+    FAIL  electrical   slew/func/SS: 2 pins over; worst apb_pready_reg/D 0.3476 ns (at most 0.32), eco_44371/Y 0.3377 ns
+    FAIL  goals        cells_added: 494 (at most 250)
+    ERROR record       runs/signoff.csv has no row for puppi_top_eco: run once with --record, and commit it
+
+Setup is +14.0 ps at SS and hold +7.7 ps, with 29 of 30 mutants killed
+(the survivor is release 1.1's ``neutral_feeder.sv`` line 282, proved by
+``make prove-mutants``), 99.82% of lines and 99.40% of branches covered,
+IR drop 1.75% (VDD) and power 120.43 mW at the locked workload against
+release 1.1's 120.34 mW. The frozen check counts 494 cells added, 2
+removed (the ties of bit 34), 1 resized, 0 moved and 19,887 nets
+rerouted. The scan shift passed through all 36 chains, of which chain 32
+now holds 2,564 registers (14 more) and chain 34 holds 2,614 (64 more).
+The slew miss is one net: an INVx1 of the patch at y = 61.6 um drives
+``apb_pready_reg`` at the south edge (y = 2.4 um), whose estimate at
+placement had been within the top's 30% margin.
 
 Still open
 ----------

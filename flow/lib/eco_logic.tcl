@@ -676,7 +676,7 @@ foreach net [$block_db getNets] {
   }
 }
 read_start_parasitics
-repair_design -slew_margin $repair_slew_margin
+repair_design -slew_margin $eco_slew_margin
 read_start_parasitics
 repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_buffer_removal -skip_gate_cloning -skip_last_gasp
 foreach net $held_nets {

@@ -51,6 +51,11 @@ set eco_gate_registers   20
 set eco_setup_margin_ps  10
 set eco_hold_margin_ps   $route_hold_margin_ps
 
+# The new nets are repaired to half the slew limit on their estimates. With
+# the top's 30% margin, run 53 routed the INVx1 on apb_pready_reg/D at
+# 337.7 ps, over the 320 ps limit, though its estimate had been within 224.
+set eco_slew_margin      50
+
 # New nets with more loads than this get a buffer
 set eco_fanout_limit     8
 set eco_fanout_buffer    BUFx6f_ASAP7_75t_L
