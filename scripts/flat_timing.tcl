@@ -43,16 +43,20 @@ if {[catch {
   set corner     $::env(CORNER)
   set build_root [expr {[info exists ::env(BUILD_ROOT)] ? $::env(BUILD_ROOT) : "build"}]
   if {$corner ni {SS FF}} { error "CORNER is $corner, want SS or FF" }
-  set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : $sdc_func}]
+  set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : [mode_sdc_files func]}]
   set blocks [expr {[info exists hard_blocks] ? $hard_blocks : {}}]
 
   # Files of every level
   set netlists {}
   set parasitics {}
-  foreach level [concat $blocks [list $top]] {
+  foreach level $blocks {
     dict set netlists $level $build_root/$level/6_final.v
     dict set parasitics $level $build_root/$level/6_final.spef
   }
+
+  # The ECO's level keeps the top's module name
+  dict set netlists $design_name $build_root/$top/6_final.v
+  dict set parasitics $design_name $build_root/$top/6_final.spef
   set instances [read_flat_design $corner $sdc $netlists $parasitics own]
 } message]} {
   puts "ERROR flat_timing could not run: $message"

@@ -53,6 +53,16 @@ set physical_cells {FILLER* DECAP* TAPCELL*}
 # from every register of the flat design. With "own" the port budgets
 # count from the register that sign-off's session takes, where the blocks
 # are Liberty models (see own_port_reference).
+# The SDC files of a mode. The ECO's level reads its own func constraints
+# after the top's.
+proc mode_sdc_files {mode} {
+  global sdc_func sdc_shift eco_sdc_func
+  set files [list [set sdc_$mode]]
+  if {$mode eq "func" && [info exists eco_sdc_func]} { lappend files $eco_sdc_func }
+  return $files
+}
+
+# sdc is a list of files, read in order.
 proc read_flat_design {corner sdc netlists parasitics {port_reference all}} {
   global design_name vt_list kit_macros hard_blocks physical_cells
   set blocks [expr {[info exists hard_blocks] ? $hard_blocks : {}}]
@@ -66,17 +76,19 @@ proc read_flat_design {corner sdc netlists parasitics {port_reference all}} {
       if {![file exists $file]} { error "no file $file" }
     }
   }
-  if {![file exists $sdc]} { error "no file $sdc" }
+  foreach file $sdc {
+    if {![file exists $file]} { error "no file $file" }
+  }
 
-  # The SDC's derates apply to every cell of the flat design, the tiles'
-  # own included, so the run needs them there
-  set channel [open $sdc]
+  # The first SDC's derates apply to every cell of the flat design, the
+  # tiles' own included, so the run needs them there
+  set channel [open [lindex $sdc 0]]
   set text [read $channel]
   close $channel
   foreach {edge value} {early 0.95 late 1.05} {
     foreach kind {cell_delay net_delay} {
       if {![regexp "set_timing_derate\\s+-$edge\\s+$value\\s+-$kind" $text]} {
-        error "$sdc sets no -$edge $value derate on -$kind"
+        error "[lindex $sdc 0] sets no -$edge $value derate on -$kind"
       }
     }
   }
@@ -115,7 +127,7 @@ proc read_flat_design {corner sdc netlists parasitics {port_reference all}} {
   # parasitics read again. Every level is read again, because a net that
   # crosses a block's pins is stitched from both levels' SPEF and the top's
   # alone would leave it partly annotated.
-  read_sdc $sdc
+  foreach file $sdc { read_sdc $file }
   read_flat_parasitics $parasitics $instances
   set_propagated_clock [all_clocks]
   set ::clock_tree_built 1
@@ -125,7 +137,7 @@ proc read_flat_design {corner sdc netlists parasitics {port_reference all}} {
       dict set ::flow_port_reference [get_name $clock] [own_port_reference [get_name $clock]]
     }
   }
-  read_sdc $sdc
+  foreach file $sdc { read_sdc $file }
   set_propagated_clock [all_clocks]
   read_flat_parasitics $parasitics $instances
   if {$port_reference eq "own"} { check_port_reference }
