@@ -10,6 +10,12 @@ HANDOFF_DIR     := build/handoff
 HANDOFF_LOGS    := $(HANDOFF_DIR)/logs
 HANDOFF_THREADS ?= 4
 HANDOFF_LEVELS  := puppi_tile puppi_top
+
+# The top level that the hand-off is made from: puppi_top, or release 1.2's
+# ECO (HANDOFF_TOP=puppi_top_eco), whose module and hand-off files keep the
+# top's names
+HANDOFF_TOP     ?= puppi_top
+handoff_build    = $(if $(filter puppi_top,$(1)),$(HANDOFF_TOP),$(1))
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := SS FF
 
@@ -34,7 +40,7 @@ endef
 
 handoff_openroad = $(OPENROAD) -exit -no_splash -threads $(HANDOFF_THREADS)
 handoff_sta      = $(STA) -no_splash -threads $(HANDOFF_THREADS) -exit
-handoff_env      = env HANDOFF_DIR=$(HANDOFF_DIR) THREADS=$(HANDOFF_THREADS)
+handoff_env      = env HANDOFF_DIR=$(HANDOFF_DIR) THREADS=$(HANDOFF_THREADS) HANDOFF_TOP=$(HANDOFF_TOP)
 
 # ----------------------------------------------------------------------------
 # Netlists, constraints and the tile's views
@@ -45,8 +51,8 @@ define handoff_level
 handoff-copy-$(1):
 	$$(call handoff_run,copy_$(1),sh -ec '\
 	  mkdir -p $(HANDOFF_DIR)/$(1); \
-	  cp build/$(1)/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v; \
-	  for sdc in $$(shell tclsh $(FLOW_LIB)/setting.tcl $(1) sdc_func sdc_shift); do \
+	  cp build/$(call handoff_build,$(1))/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v; \
+	  for sdc in $$(shell tclsh $(FLOW_LIB)/setting.tcl $(call handoff_build,$(1)) sdc_func sdc_shift eco_sdc_func); do \
 	    cp $$$$sdc $(HANDOFF_DIR)/$(1)/; done; \
 	  ls -l $(HANDOFF_DIR)/$(1)')
 endef
@@ -68,9 +74,9 @@ handoff-copy-views:
 .PHONY: handoff-gds
 handoff-gds:
 	$(call handoff_run,gds,$(KLAYOUT) -zz -r scripts/handoff_gds.py \
-	  -rd top_gds=build/puppi_top/6_final.gds -rd block_gds=build/puppi_tile/6_final.gds \
+	  -rd top_gds=build/$(HANDOFF_TOP)/6_final.gds -rd block_gds=build/puppi_tile/6_final.gds \
 	  -rd top_cell=puppi_top -rd block_cell=puppi_tile \
-	  -rd allow_empty='$(shell tclsh $(FLOW_LIB)/setting.tcl puppi_top gds_allow_empty)' \
+	  -rd allow_empty='$(shell tclsh $(FLOW_LIB)/setting.tcl $(HANDOFF_TOP) gds_allow_empty)' \
 	  -rd out_file=$(HANDOFF_DIR)/puppi_top/puppi_top.gds \
 	  -rd cells_file=$(HANDOFF_DIR)/check/gds_cells.txt)
 
@@ -80,14 +86,14 @@ handoff-gds:
 .PHONY: handoff-lef
 handoff-lef:
 	$(call handoff_run,puppi_top_lef,\
-	  $(handoff_env) BLOCK=puppi_top VIEW=lef $(handoff_openroad) $(FLOW_LIB)/handoff.tcl)
+	  $(handoff_env) BLOCK=$(HANDOFF_TOP) VIEW=lef $(handoff_openroad) $(FLOW_LIB)/handoff.tcl)
 
 # $(1) level, $(2) corner: its SPEF, and the top's model
 define handoff_corner
 .PHONY: handoff-$(1)-$(2)
 handoff-$(1)-$(2):
 	$$(call handoff_run,$(1)_$(2),\
-	  $(handoff_env) BLOCK=$(1) VIEW=$(2) $(handoff_openroad) $(FLOW_LIB)/handoff.tcl)
+	  $(handoff_env) BLOCK=$(call handoff_build,$(1)) VIEW=$(2) $(handoff_openroad) $(FLOW_LIB)/handoff.tcl)
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,SS TT FF,\

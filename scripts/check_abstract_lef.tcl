@@ -103,10 +103,12 @@ proc box_shape {layer box} {
 # ----------------------------------------------------------------------------
 if {[catch {
   source flow/lib/platform.tcl
-  source flow/puppi_top/setup.tcl
+  # HANDOFF_TOP names the top level that the hand-off is made from
+  set top_level [expr {[info exists ::env(HANDOFF_TOP)] ? $::env(HANDOFF_TOP) : "puppi_top"}]
+  source flow/$top_level/setup.tcl
   set handoff $::env(HANDOFF_DIR)
   set lef [expr {[info exists ::env(LEF)] ? $::env(LEF) : "$handoff/$design_name/$design_name.lef"}]
-  set odb build/$design_name/6_final.odb
+  set odb build/$top_level/6_final.odb
   foreach file [list $lef $odb] {
     if {![file exists $file]} { error "no file $file" }
   }

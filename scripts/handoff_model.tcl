@@ -98,7 +98,8 @@ if {[catch {
   source scripts/measure_common.tcl
   source flow/lib/model_arcs.tcl
   source flow/lib/platform.tcl
-  source flow/puppi_top/setup.tcl
+  # HANDOFF_TOP names the top level that the hand-off is made from
+  source flow/[expr {[info exists ::env(HANDOFF_TOP)] ? $::env(HANDOFF_TOP) : "puppi_top"}]/setup.tcl
 
   set corner  $::env(CORNER)
   set handoff $::env(HANDOFF_DIR)
@@ -137,7 +138,7 @@ if {[catch {
     dict set netlists $name $handoff/$name/$name.v
     dict set parasitics $name $handoff/$name/${name}_$tag.spef
   }
-  read_flat_design $corner $sdc_func $netlists $parasitics
+  read_flat_design $corner [mode_sdc_files func] $netlists $parasitics
   set_clock_uncertainty -setup 0 [all_clocks]
   set_clock_uncertainty -hold 0 [all_clocks]
 

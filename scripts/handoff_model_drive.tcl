@@ -16,7 +16,8 @@ if {[catch {
   source scripts/measure_common.tcl
   source scripts/model_ports.tcl
   source flow/lib/platform.tcl
-  source flow/puppi_top/setup.tcl
+  # HANDOFF_TOP names the top level that the hand-off is made from
+  source flow/[expr {[info exists ::env(HANDOFF_TOP)] ? $::env(HANDOFF_TOP) : "puppi_top"}]/setup.tcl
 
   set corner  $::env(CORNER)
   set handoff $::env(HANDOFF_DIR)

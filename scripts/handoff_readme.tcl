@@ -41,6 +41,13 @@ foreach folder {puppi_top puppi_tile timing check} {
   }
 }
 
+# HANDOFF_TOP names the top level that the hand-off is made from
+set top_level [expr {[info exists ::env(HANDOFF_TOP)] ? $::env(HANDOFF_TOP) : "puppi_top"}]
+set source_note ""
+if {$top_level ne "puppi_top"} {
+  set source_note " The top is\nrelease 1.2's ECO ($top_level), whose module and files keep the name\npuppi_top."
+}
+
 set text [subst {Kiwano-PUPPI hand-off
 =====================
 
@@ -50,8 +57,8 @@ puppi_top is one Kiwano-PUPPI engine: eight instances of the hardened tile
 puppi_tile and ten SRAM macros of the ASAP7 kit. Its core clock clk has a
 period of 943 ps at SS (0.63 V, 100 C), and the APB clock pclk one of
 10 ns. Modes are func and shift. Every file of this folder was written by
-make handoff from the signed-off databases in build/puppi_top and
-build/puppi_tile. Nothing here is committed to the repository.
+make handoff from the databases in build/$top_level and
+build/puppi_tile.$source_note Nothing here is committed to the repository.
 
 2. Files
 

@@ -103,9 +103,13 @@ if {[catch {
     source scripts/measure_common.tcl
     source scripts/model_ports.tcl
     source flow/lib/platform.tcl
-    source flow/puppi_top/setup.tcl
+    source flow/[expr {[info exists ::env(HANDOFF_TOP)] ? $::env(HANDOFF_TOP) : "puppi_top"}]/setup.tcl
   } else {
+    # HANDOFF_TOP names the top level that the hand-off is made from
     set ::env(BLOCK) $level
+    if {$level eq "puppi_top" && [info exists ::env(HANDOFF_TOP)]} {
+      set ::env(BLOCK) $::env(HANDOFF_TOP)
+    }
     source flow/lib/common.tcl
     source scripts/measure_common.tcl
     source scripts/model_ports.tcl
@@ -121,7 +125,7 @@ if {[catch {
   if {$mode ni {func shift}} { error "MODE is $mode, want func or shift" }
   if {$corner ni {SS FF}} { error "CORNER is $corner, want SS or FF" }
   set tag [dict get {SS slow FF fast} $corner]
-  set sdc [set sdc_$mode]
+  set sdc [mode_sdc_files $mode]
 
   if {$level eq "flat"} {
     set netlists {}
@@ -143,11 +147,11 @@ if {[catch {
 
     # The port budgets take their reference register once the wires are
     # known, and the SDC's loads need the parasitics read again
-    read_sdc $sdc
+    foreach file $sdc { read_sdc $file }
     read_spef $spef
     set_propagated_clock [all_clocks]
     set ::clock_tree_built 1
-    read_sdc $sdc
+    foreach file $sdc { read_sdc $file }
     set_propagated_clock [all_clocks]
     read_spef $spef
 

@@ -124,7 +124,7 @@ proc write_abstract {} {
 # Parasitics and timing model of one corner
 # ----------------------------------------------------------------------------
 proc write_corner {corner} {
-  global final_db out_dir work_dir design_name sdc_func platform_dir corner_tags hard_blocks
+  global final_db out_dir work_dir design_name sdc_func platform_dir corner_tags hard_blocks eco_sdc_func
   set tag [dict get $corner_tags $corner]
   read_views $corner
   read_db $final_db
@@ -157,12 +157,17 @@ proc write_corner {corner} {
   close $target
 
   # The port budgets take their reference register once the wires are known,
-  # and the SDC's loads need the parasitics read again
-  read_sdc $model_sdc
+  # and the SDC's loads need the parasitics read again. The ECO's own
+  # constraints follow the top's.
+  set sdc_files [list $model_sdc]
+  if {[info exists eco_sdc_func]} {
+    lappend sdc_files $eco_sdc_func
+  }
+  foreach file $sdc_files { read_sdc $file }
   read_spef $spef
   set_propagated_clock [all_clocks]
   set ::clock_tree_built 1
-  read_sdc $model_sdc
+  foreach file $sdc_files { read_sdc $file }
   set_propagated_clock [all_clocks]
   read_spef $spef
 
