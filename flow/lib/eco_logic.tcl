@@ -401,7 +401,9 @@ proc clock_port {iterm} {
 # Clocks and scan enable
 # ----------------------------------------------------------------------------
 # A new gate hangs on the clock net of the nearest start gate of its clock,
-# where it now stands, and takes that gate's scan enable
+# where it now stands, and takes that gate's scan enable and master. Run 55
+# left PT_KEEP's gate as synthesized (ICGx2), and its 14 registers saw
+# 67.7 ps of clock slew at TT against the 60 ps limit.
 foreach pair $new_gates {
   lassign $pair name inst
   set peer ""
@@ -420,7 +422,8 @@ foreach pair $new_gates {
   foreach pin {CLK SE} {
     connect_pin $inst $pin [[$peer findITerm $pin] getNet]
   }
-  puts "eco: gate $name on [[[$peer findITerm CLK] getNet] getName], beside [$peer getName]"
+  $inst swapMaster [$peer getMaster]
+  puts "eco: gate $name on [[[$peer findITerm CLK] getNet] getName], beside [$peer getName], as [[$peer getMaster] getName]"
 }
 
 # Registers of a start gate take the copy of that gate with the fewest
@@ -475,6 +478,22 @@ foreach pair $clock_of {
     set clock_net [[$chosen findITerm GCLK] getNet]
   }
   connect_pin $inst CLK $clock_net
+
+  # The register stands among the other registers of its gate copy, so its
+  # clock wire stays as short as theirs. In run 55 the keep flags stood by
+  # their data, and entry 15's gate saw 71.0 ps of clock slew at TT.
+  set xs {}
+  set ys {}
+  foreach iterm [$clock_net getITerms] {
+    set sink [$iterm getInst]
+    if {$sink eq $inst || ![info exists is_start($sink)] || ![$iterm isInputSignal]} continue
+    lassign [inst_centre $sink] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs]} {
+    $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  }
   set peer [nearest_inst $inst SDFH*]
   connect_pin $inst SE [[$peer findITerm SE] getNet]
   dict lappend scan_enable_loads [[$peer findITerm SE] getNet] $inst
