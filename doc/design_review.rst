@@ -216,7 +216,7 @@ E1     The locked bench probes 0x038 as unmapped,   serious   The bench patch in
 E2     The ECO's bench list would hold 13 runs      serious   ``stalls`` on ``pt_keep`` replaces ``stalls``   design check of ``puppi_top_eco``       pass (12)
                                                               on ``framing``, whose case the ``framing`` run
                                                               still covers
-E3     Routing the touched nets alone stops on      serious   The ECO routes every signal net again with      ECO run record; sign-off slack         open (13)
+E3     Routing the touched nets alone stops on      serious   The ECO routes every signal net again with      ECO run record; sign-off slack         pass (13)
        DRT-1231 in the completion buffer's entry              the clock wires kept, after a setup and hold
        array                                                  round on the new paths
 E4     The frozen table fails on the new clock      serious   The new registers and their gate listed under   frozen check of ``puppi_top_eco``      pass (13)
@@ -224,11 +224,11 @@ E4     The frozen table fails on the new clock      serious   The new registers 
                                                               placement
 E5     300 added cells break the top's 31,500       minor     At most 250 added, counted by kind before the   the patch's count; ``cells_added``     open (13)
        routed cells                                           run
-F1     The output compare follows the entry read,   serious   The join cycle's decision is written into the   ECO sign-off slack at the weight bits  open (13)
+F1     The output compare follows the entry read,   serious   The join cycle's decision is written into the   ECO sign-off slack at the weight bits  pass (13)
        which has 187.2 ps in run 43, and the trial            entry beside the weight and read with it, so    and bit 34, SS and FF; flat timing
        missed by 25.9 ps at placement (286.3 ps               no compare follows the leaving pT
        routed in run 46)
-F2     The path from ``PT_KEEP`` to the compares    serious   ``PT_KEEP`` stands with apb_config's idle       ECO sign-off slack; frozen check       open (13)
+F2     The path from ``PT_KEEP`` to the compares    serious   ``PT_KEEP`` stands with apb_config's idle       ECO sign-off slack; frozen check       pass (13)
        missed by 696.3 ps in run 45                           registers on their gates' leaf, and its paths
                                                               to the join take two cycles (multicycle with
                                                               an RTL assertion)
@@ -276,14 +276,18 @@ net to 267.1 ps.
 31,500 of the recovery's target and the specification's ceiling of 32,000.
 
 (12) ``make bench-eco``: the ECO's twelve bench runs on the patched RTL
-pass. On the patched RTL of run 48, coverage reaches 99.82% of lines and
+pass. In the sign-off of run 56 the patched RTL reaches 99.82% of lines and
 99.40% of branches, and 29 of 30 mutants are killed; the survivor is
 ``neutral_feeder.sv`` line 282 (``~charged_busy`` stuck at 1), which the
 patch leaves as release 1.1 had it and ``make prove-mutants`` proves
-equivalent. The netlist runs wait for the ECO's signed-off database.
+equivalent. The bench, gate-level runs and the four-state run on the ECO's
+netlist pass in run 56. The four-state run of the ECO's RTL fails to load
+in Icarus, whose runtime has no ``$past`` (``signoff/pending``).
 
-(13) Runs 45 to 51 are the ECO's trials. On run 51's routed database the
-frozen and equivalence checks pass, no start cell moved and only the two
-ties of bit 34 were removed, but setup misses by 129.0 ps at SS on the join
-compare, 96 pins are over the slew limit, and 598 cells were added.
-
+(13) Runs 45 to 54 are the ECO's trials and runs 55 and 56 its release
+build. On run 56's routed database the frozen and equivalence checks pass,
+no start cell moved and only the two ties of bit 34 were removed, setup is
++30.8 ps at SS and hold +8.5 ps at FF, with the weight bits and bit 34
+inside those figures, and the flat run gives +30.8 ps of setup at SS and +6.5 ps of hold at FF. The ECO adds 558
+cells against the plan's 250, listed in ``signoff/pending`` with its
+cause.

@@ -17,8 +17,8 @@ and the interface, and are not repeated here.
 
 Every figure below names the run that produced it. Both levels come from
 run 43, the clean build of release 1.1, which gave SIGNOFF PASS on both.
-Release 1.2 adds the hard-neutral keep to the top (section "Release 1.2"),
-and its own figures are not given yet.
+Release 1.2 adds the hard-neutral keep to the top as an ECO, and the
+figures that it changes are given in section "Release 1.2".
 The SRAM macros are the kit's abstract ``fakeram_256x64`` and
 ``fakeram7_256x32`` models, whose timing and power exist at the typical
 corner only. Figures that rest on them are marked as estimates.
@@ -575,9 +575,31 @@ Physical figures
 The sustained workload that gives the power figures leaves ``PT_KEEP`` at
 0, so no neutral is kept in it.
 
-The outline, pin, timing, power and IR-drop figures of release 1.2 will be
-given here from its own run. Until then, every figure in this document is
-release 1.1's (run 43) and does not describe release 1.2.
+Release 1.2 keeps release 1.1's ports, pins, pin order, outline, placement
+and clock tree, which sign-off's frozen check compares with release 1.1's
+database, so the outline, pin, supply and budget figures of this document
+stand for both releases. The figures that changed are given below from
+runs 55 and 56, the build of release 1.2, and its hand-off (run 57).
+
+==================================  ==================  ==================
+Figure                              Release 1.1 (43)    Release 1.2 (56)
+==================================  ==================  ==================
+Worst setup, SS (sign-off)          +6.1 ps             +30.8 ps
+Worst hold, FF (sign-off)           +9.1 ps             +8.5 ps
+Flat run, setup SS and FF           +6.1, +243.5 ps     +30.8, +247.3 ps
+Flat run, hold SS and FF            +24.2, +6.5 ps      +24.3, +6.5 ps
+Worst slew, SS                      270.4 ps            290.7 ps
+Power, sustained workload (TT)      120.34 mW           120.42 mW
+Static IR drop, VDD and VSS         1.75%, 1.14%        1.75%, 1.14%
+Top's own placed cells              31,248              31,804
+Scan chains 32 and 34               2,550 and 2,550     2,564 and 2,614
+Model against the flat run          0.1 ps              0.1 ps
+==================================  ==================  ==================
+
+Release 1.2's hand-off is written by ``make handoff
+HANDOFF_TOP=puppi_top_eco``, and its files keep release 1.1's names
+(``puppi_top.gds``, ``puppi_top.lef``, ``puppi_top_slow.lib`` and the
+others), since the module is still ``puppi_top``.
 
 Known limits
 ============

@@ -299,13 +299,77 @@ The slew miss is one net: an INVx1 of the patch at y = 61.6 um drives
 ``apb_pready_reg`` at the south edge (y = 2.4 um), whose estimate at
 placement had been within the top's 30% margin.
 
-Still open
-----------
+Run 54
+------
 
-Release 1.2 is neither timed clean nor signed off. Beyond run 52, the join
-compare is to be mapped for its arrival times rather than taken as the
-synthesized carry chain.
-The patch adds 427 cells before repair and about 600 after, against the
-plan's 250: the two compares, the forced product bits (two cells a bit
-where only the inverted pT is at hand), the 62 keep flags and their read,
-and the read-back take most of them.
+Run 54 repairs the new nets to half the slew limit on their estimates
+(``eco_slew_margin`` 50, against the top's 30), and changes nothing else.
+It added 65 cells over run 53, nearly all buffers of the repair, and
+``signoff run --only electrical,slack,frozen,goals,structure,parasitics``
+on it (-j 8) gave:
+
+::
+
+    PASS  structure    7 of 7 items passed
+    PASS  frozen       7 of 7 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        36 of 36 items passed
+    FAIL  goals        cells_added: 559 (at most 250)
+
+Setup is +32.0 ps at SS and hold +8.6 ps, and the worst slew is 277.9 ps
+(``place4812/A``, a start cell) at SS. Run 54's settings are those of the
+release build.
+
+Count against the plan
+----------------------
+
+The plan counted by function (design review, E5); the frozen check counts
+cells. The table gives run 54's added cells by origin, from
+``build/puppi_top_eco/reports/eco_new_cells.txt``.
+
+==============================================  =====  ====================================
+Origin                                          Cells  Plan (E5)
+==============================================  =====  ====================================
+Registers (62 flags, 14 PT_KEEP, 2 of bit 34)   78     ``PT_KEEP`` within its 30; flags
+                                                       within bit 34's 60
+Clock gate of ``PT_KEEP``                       1      within the 30
+Patch logic copied from the synthesis           253    compares 60, forced product 58,
+                                                       bit 34 the rest of its 60, decode
+                                                       and read-back
+Patch: one-gate forms on routed nets            74     forced weight 16, read-back
+Patch: inverters of start nets                  33     none
+Repair buffers on new nets                      99     hold and repeaters 30
+Fanout and scan enable buffers                  17     none
+Delay cells                                     4      within the 30
+Total added                                     559    250 at most
+==============================================  =====  ====================================
+
+About 85 cells of the patch are inverters: the scan flops have only QN, so
+every new register and every start register that the new logic reads in
+its true sense costs one. The 62 flags and their read at the output take
+about 110 cells where the plan gave bit 34 60. Run 53 left 99 of the
+repair's buffers out and missed the slew limit on one net.
+
+The picture below is written by the ECO stage
+(``flow/lib/eco_picture.py``) from the GDS of run 56, the release build,
+whose cells are run 54's with the clock fix of "Runs 55 to 57: release
+1.2". It shows the spine from ``apb_config`` (left, x = 230 um) to the
+east edge, with the routing layers dimmed and the new cells in red:
+``PT_KEEP`` and the read-back at the left, the keep flags among their
+entries' registers (upper cluster at x = 410 um), the compares and the
+product forcing beside the product registers (right cluster), and the
+buffers of the threshold's two-cycle nets between.
+
+.. image:: puppi_top_eco_new_cells_56.png
+
+Outcome
+-------
+
+Run 54's settings, with the clock fix that run 55's sign-off called for,
+built release 1.2 in runs 55 and 56 ("Runs 55 to 57: release 1.2"), with
+558 cells added. Three changes of method, runs 52, 53 and 54, each from
+the cause that the run before had shown, left the added cells at 604, 494
+and 559 against the plan's 250. The count stays over the plan because of the
+keep flags and the inverters of the scan flops' QN outputs (see the count
+above), and it stands in ``signoff/pending`` with its cause.

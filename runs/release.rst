@@ -10,6 +10,7 @@ Release  Commit       Build inputs   Clean build run  Release sign-off run
 =======  ===========  =============  ===============  ====================
 1.0      ``af65b4a``  ``de7a695``    34               35
 1.1      ``cf2f5d3``  ``cf2f5d3``    43               44
+1.2      ``d80829c``  ``d80829c``    55 and 56        57 (not signed off)
 =======  ===========  =============  ===============  ====================
 
 Run 35: release 1.0
@@ -185,3 +186,158 @@ Of release 1.0's mutant draw, tile survivors 101 and 109 still rest on
 reasoning and the proof of top survivor 111 is undecided (none of the
 three is drawn on the present RTL). The trunk review's K1, K2, K4, K5 and
 K6 were not adopted.
+
+Runs 55 to 57: release 1.2
+--------------------------
+
+Release 1.2 is release 1.1's RTL with the patch in ``eco/``, built by the
+ECO stage on release 1.1's routed top (section 11 of the plan, and "Runs 45
+to 54: hard-neutral keep ECO trials"). It was built in one fresh clone
+with an empty ``build/`` folder, at 8 threads for every flow stage.
+
+Run 55 is ``make signoff`` of commit ``02a5239`` in that clone, started at
+14:55. While it ran, the checkout moved to ``c36fddd`` (15:04, during the
+ECO stage), whose change is the flat run's reading of the ECO's level
+(``scripts/flat_timing.tcl`` and ``scripts/measure_common.tcl``), and to
+``8b736e5`` (15:39, during the top's sign-off), whose change is the
+hand-off's reading of the ECO's level. No stage reads either, and neither
+had run yet. The tile and the top were built from synthesis, and their
+databases equal run 43's: the top's netlist and DEF are byte-identical,
+and so is the ECO's netlist and DEF with those of run 54, which was built
+by hand on run 43's databases. Both release 1.1 levels gave SIGNOFF PASS:
+
+.. code-block:: text
+
+   SIGNOFF PASS puppi_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS puppi_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The sign-off of ``puppi_top_eco`` failed the clock slew at TT, a check
+that run 54's partial sign-off had not run:
+
+.. code-block:: text
+
+   FAIL  clocks  slew/func/TT: 70.982 ps (at most 60), u_completion_buffer.g_entry[15].joined[42]_reg/CLK; 23 of 7812 pins over
+
+The 23 pins were the 14 registers of ``PT_KEEP``, whose gate was left
+the ICGx2 of the synthesis where its peer is an ICGx5 (67.7 ps), and the
+keep flags of four entries, which had been placed by their data, up to
+62 um from their entry's gate (clock net up to 80 um long), with one start
+register on entry 15's gate. Run 53, placed before the slew repair's extra
+buffers, had passed this check. Run 55 was stopped during that sign-off,
+which had by then passed slack, frozen, equiv, rtl, gatesim, bench,
+coverage, power and ir, with DRC and mutants still running.
+
+Run 56 is the same clone at commit ``d80829c``: new gates take their
+peer's master, and new registers stand among the sinks of their gate copy
+(the flags' clock nets fall from up to 80 um to at most 34 um at
+placement). ``make puppi_top_eco``
+rebuilt the ECO stage alone, whose inputs had changed, and the rest of
+``make signoff``'s list ran with ``scripts/run_tests.sh`` in two groups:
+release 1.1's own checks, beside the ECO stage, and then the ECO's
+sign-off and own checks.
+
+The ECO stage took 35 minutes and added 558 cells. Its sign-off
+(``make signoff-eco``, 12 jobs) passed every check but the plan's bound on
+added cells, which ``signoff/pending`` lists, so the verdict is open:
+
+.. code-block:: text
+
+   SIGNOFF OPEN puppi_top_eco (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, faults, record
+   goals  cells_added: 558 (at most 250)
+   puppi_top_eco  setup_slack_ns=0.030767 hold_slack_ns=0.008469 synth_cells=27632 power_mw=120.42
+                  die_area_um2=84576 bench_region_cycles=24 bench_latency_cycles=28
+
+The frozen check counts 558 cells added, 2 removed (the ties of bit 34),
+1 resized, none moved and 19,751 nets rerouted, and finds no change to the
+ports, pins, pin order, outline, placement or clock tree beyond the listed
+cells. The worst slew is 290.7 ps at SS, the clock check passes at every
+corner, 29 of 30 mutants are killed (the survivor is release 1.1's
+``neutral_feeder.sv`` line 282, proved by ``make prove-mutants``), and the
+bench and gate-level runs pass on the patched RTL and netlists, the
+``pt_keep`` case among them.
+
+The own checks of release 1.1's levels (``make measure``, both power
+splits, four-state on RTL and netlist, scan shift of both levels) passed
+beside the ECO stage. The ECO's own checks gave:
+
+==================================  ======  ===================================================
+Check                               Result  Figure
+==================================  ======  ===================================================
+``measure-eco``                     PASS    flat setup +30.8 ps SS, +247.3 ps FF; hold +24.3 ps
+                                            SS, +6.5 ps FF; SLVT 9.66%; channels 5.424 um
+``puppi_top_eco-measure-power``     PASS    120.42 mW, own cells 16.86 mW, clock network 4.73 mW
+``four-state-netlist-eco``          PASS    no control output unknown after reset
+``four-state-rtl-eco``              FAIL    the simulation does not load: Icarus 13's runtime
+                                            has no ``$past``
+``puppi_top_eco-scan-shift``        PASS    36 chains; chain 32 holds 2,564 flops, 34 holds 2,614
+``prove-keep-compare``              PASS    the compare equals the rule for every input
+==================================  ======  ===================================================
+
+The four-state run of the ECO's RTL fails on the assertion of the two-cycle
+paths, written with ``$past`` once the synthesis elaborator had refused
+``$changed`` (run 53). Two history registers in its place change the names
+in the synthesized netlist, so that fix waits for the next build of the
+ECO; the row stands in ``signoff/pending``.
+
+Run 57 is ``signoff run --release`` in the same clone, the tile at
+``8b736e5`` during run 55 (its inputs are the same at ``d80829c``) and the
+ECO after run 56's sign-off, and ``make handoff HANDOFF_TOP=puppi_top_eco``
+beside them:
+
+.. code-block:: text
+
+   SIGNOFF PASS puppi_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL puppi_top_eco (not signed off): 30 passed; failed: goals; not applicable: antenna, rebuilt, faults
+   goals  cells_added: 558 (at most 250) [open: ...]
+
+The release bars leave nothing open, so the ECO's one open item fails it;
+every other check passed, the record check among them (21 items against
+run 56's figures in ``runs/signoff.csv``). Release 1.2 is therefore not
+signed off.
+
+``make handoff HANDOFF_TOP=puppi_top_eco`` passed all of its 34 steps in
+about 34 minutes, beside the ECO's sign-off and own checks. Its files keep
+the top's names. The model check gives the flat run's port slacks within
+0.1 ps at SS and at FF (994 setup and 994 hold slacks at each corner), and
+the LEF check finds the abstract's 557 pins in the ECO's database. Its
+excerpt of the top in mode ``func``:
+
+.. code-block:: text
+
+   puppi_top, mode func
+     group                         SS su    SS ho    FF su    FF ho
+     all paths                      30.8     24.3    247.3      8.5
+     ports in                       33.2     44.1    247.3     24.4
+     ports out                     151.7     98.7    299.2     45.7
+     register to register           30.8     24.3    444.9      8.5
+     into the tiles                 94.9     51.6    273.5      9.4
+     out of the tiles              151.7     51.6    299.2      9.4
+
+The table sets release 1.2 against release 1.1 and the targets of section
+11 of the plan.
+
+=====================================  ==========  ===========  ===========
+Figure                                 Target      Run 43       Run 56
+=====================================  ==========  ===========  ===========
+Engine power, sign-off (mW)            within 0.3  120.34       120.42
+Worst setup, top, SS (ps)              >= +5       +6.1         +30.8
+Worst hold, top, FF (ps)               >= +3       +9.1         +8.5
+Flat run, setup SS and FF (ps)         >= +5       +6.1,        +30.8,
+                                                   +243.5       +247.3
+Flat run, hold SS and FF (ps)          >= +3       +24.2,       +24.3,
+                                                   +6.5         +6.5
+Worst slew, top, SS (ps)               <= 305      270.4        290.7
+Static IR drop, top (%)                <= 2.0      1.75         1.75
+Top's own cells, routed                <= 31,500   31,248       31,804
+Cells added by the ECO                 <= 250      --           558
+Start cells moved                      0           --           0
+Start cells removed                    ties of     --           2
+                                       bit 34
+=====================================  ==========  ===========  ===========
+
+.. image:: puppi_top_eco_route_56.png
+
+The routed top of run 56 is shown above; the new cells are marked in the
+picture of "Runs 45 to 54". As in every sign-off run, the DRC deck ran on
+180 of the top's 900 windows, and the SRAM figures rest on typical-only
+models.

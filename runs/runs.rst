@@ -87,22 +87,35 @@ Run   Level       Stage        WNS (ps)   TNS (ps)  Hold    Overflow  DRC    Are
 43    puppi_top   sign-off     +6.1 (6)   0         +9.1    0         0      5,364      `Runs 43 and 44: release 1.1`_
 44    puppi_tile  release      +38.1      0         +5.8    --        0      2,970      `Runs 43 and 44: release 1.1`_
 44    puppi_top   release      +6.1 (6)   0         +9.1    0         0      5,364      `Runs 43 and 44: release 1.1`_
-45    puppi_top   placement    -696.3     --        --      --        --     --         `Runs 45 to 52: hard-neutral
+45    puppi_top   placement    -696.3     --        --      --        --     --         `Runs 45 to 54: hard-neutral
       ECO                      (8)                                                      keep ECO trials`_
-46    puppi_top   GDS          -286.3     -17,970   --      --        0      5,407      `Runs 45 to 52: hard-neutral
+46    puppi_top   GDS          -286.3     -17,970   --      --        0      5,407      `Runs 45 to 54: hard-neutral
       ECO                                                                               keep ECO trials`_
-47    puppi_top   GDS          -301.2     --        --      --        0      --         `Runs 45 to 52: hard-neutral
+47    puppi_top   GDS          -301.2     --        --      --        0      --         `Runs 45 to 54: hard-neutral
       ECO                                                                               keep ECO trials`_
-48    puppi_top   GDS          -362.0     --        --      --        0      --         `Runs 45 to 52: hard-neutral
+48    puppi_top   GDS          -362.0     --        --      --        0      --         `Runs 45 to 54: hard-neutral
       ECO                                                                               keep ECO trials`_
-49    puppi_top   global       -166.3     --        -57.0   --        --     --         `Runs 45 to 52: hard-neutral
+49    puppi_top   global       -166.3     --        -57.0   --        --     --         `Runs 45 to 54: hard-neutral
       ECO         route                             (9)                                 keep ECO trials`_
-50    puppi_top   global       -62.9      --        --      --        --     --         `Runs 45 to 52: hard-neutral
+50    puppi_top   global       -62.9      --        --      --        --     --         `Runs 45 to 54: hard-neutral
       ECO         route                                                                 keep ECO trials`_
-51    puppi_top   sign-off     -129.0     -3,203    +8.4    --        0      --         `Runs 45 to 52: hard-neutral
+51    puppi_top   sign-off     -129.0     -3,203    +8.4    --        0      --         `Runs 45 to 54: hard-neutral
       ECO         (part)                                                                keep ECO trials`_
-52    puppi_top   GDS          -106.5     --        --      --        --     --         `Runs 45 to 52: hard-neutral
+52    puppi_top   GDS          -106.5     --        --      --        --     --         `Runs 45 to 54: hard-neutral
       ECO                                                                               keep ECO trials`_
+53    puppi_top   sign-off     +14.0 (6)  0         +7.7    --        0      5,439      `Runs 45 to 54: hard-neutral
+      ECO                                                                               keep ECO trials`_
+54    puppi_top   sign-off     +32.0 (6)  0         +8.6    --        --     5,448      `Runs 45 to 54: hard-neutral
+      ECO         (part)                                                                keep ECO trials`_
+55    puppi_tile  sign-off     +38.1      0         +5.8    --        0      2,970      `Runs 55 to 57: release 1.2`_
+55    puppi_top   sign-off     +6.1 (6)   0         +9.1    0         0      5,364      `Runs 55 to 57: release 1.2`_
+55    puppi_top   sign-off     --         --        --      --        --     5,448      `Runs 55 to 57: release 1.2`_
+      ECO         (stopped)
+56    puppi_top   sign-off     +30.8 (6)  0         +8.5    --        0      5,449      `Runs 55 to 57: release 1.2`_
+      ECO
+57    puppi_tile  release      +38.1      0         +5.8    --        0      2,970      `Runs 55 to 57: release 1.2`_
+57    puppi_top   release      +30.8 (6)  0         +8.5    --        0      5,449      `Runs 55 to 57: release 1.2`_
+      ECO         (fail)
 ====  ==========  ===========  =========  ========  ======  ========  =====  =========  ===========================
 
 (1) Unplaced estimate with ideal wires and RVT cells only.
