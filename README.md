@@ -116,7 +116,9 @@ holds the figures of run 43's sign-off runs.
 ## Hand-off
 
 `make handoff` writes the chip team's files into `build/handoff` from the
-signed-off databases: the top's GDS with the tile merged (the SRAMs stay
+routed databases of release 1.1's levels, and `make handoff
+HANDOFF_TOP=puppi_top_eco` from release 1.2's top, whose files keep the
+top's names: the top's GDS with the tile merged (the SRAMs stay
 the kit's empty abstract cells), its LEF abstract, Liberty at SS, TT and FF,
 the netlists and SPEF of both levels, the SDC of each mode, the tile's LEF
 and Liberty, and timing reports by path group at SS and FF in both modes,
