@@ -256,6 +256,25 @@ corner, 29 of 30 mutants are killed (the survivor is release 1.1's
 bench and gate-level runs pass on the patched RTL and netlists, the
 ``pt_keep`` case among them.
 
+The worst paths through the new cells, read from the sign-off's slack of
+every endpoint in mode ``func``, are given below. The read-back's OR gate
+in front of ``response_rdata[7]`` carries the design's worst setup path,
+which had +113.1 ps in release 1.1's database without it (an own OpenSTA
+session at SS on run 43's SPEF).
+
+==========================================================  ===========  =========
+Path (start to end)                                         Check        Slack
+==========================================================  ===========  =========
+``access_index[0]`` to ``response_rdata[7]/D``, read-back   setup, SS    +30.8 ps
+``fetch_pt1[2]`` to ``product1[19]/D``, join compare        setup, SS    +149.7 ps
+``out_ring[6]`` to ``jet_data[98]/D``, bit 34               setup, SS    +173.1 ps
+``fetch_pt1[2]`` to ``g_entry[30].joined[42]/D``, flag      setup, SS    +182.7 ps
+``reset_centre`` to ``cfg_pt_keep[7]/D``, PT_KEEP           setup, SS    +320.4 ps
+``g_entry[13].joined[5]`` to ``joined[42]/SI``, scan run    hold, FF     +15.6 ps
+``cfg_pt_band1[10]`` to ``cfg_pt_keep[0]/SI``, scan run     hold, FF     +17.4 ps
+``jet_data[34]`` to ``jet_data[57]/SI``, scan               hold, FF     +17.9 ps
+==========================================================  ===========  =========
+
 The own checks of release 1.1's levels (``make measure``, both power
 splits, four-state on RTL and netlist, scan shift of both levels) passed
 beside the ECO stage. The ECO's own checks gave:
