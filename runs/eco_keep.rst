@@ -318,8 +318,8 @@ on it (-j 8) gave:
     FAIL  goals        cells_added: 559 (at most 250)
 
 Setup is +32.0 ps at SS and hold +8.6 ps, and the worst slew is 277.9 ps
-(``place4812/A``, a start cell) at SS. Run 54's settings are those of the
-release build.
+(``place4812/A``, a start cell) at SS. With run 56's clock fix, run 54's
+settings are those of the release build.
 
 Count against the plan
 ----------------------
