@@ -85,14 +85,14 @@ ci:
 	  puppi_tile-place puppi_tile-check-floorplan early-tile early-top
 
 # Every level to GDS, the command on each, then the project's own checks.
-# Each step runs even when an earlier one failed, and the summary line
-# counts the failures.
+# A level's sign-off runs beside the next level's build, and the ECO's
+# beside the own checks (scripts/signoff_lanes.sh). Each step runs even when
+# an earlier one failed, and the summary line counts the failures.
+SIGNOFF_LANE_JOBS ?= 6
+SIGNOFF_ECO_JOBS  ?= 8
+
 signoff:
-	scripts/run_tests.sh puppi_tile-views puppi_top puppi_top_eco signoff-tile signoff-top signoff-eco \
-	  measure puppi_tile-measure-power puppi_top-measure-power \
-	  four-state-rtl four-state-netlist puppi_tile-scan-shift puppi_top-scan-shift \
-	  measure-eco puppi_top_eco-measure-power four-state-rtl-eco four-state-netlist-eco puppi_top_eco-scan-shift \
-	  prove-keep-compare
+	SIGNOFF_LANE_JOBS=$(SIGNOFF_LANE_JOBS) SIGNOFF_ECO_JOBS=$(SIGNOFF_ECO_JOBS) scripts/signoff_lanes.sh
 
 signoff-tile:
 	$(SIGNOFF) run signoff/puppi_tile.toml -j $(JOBS) --record --out build/signoff/puppi_tile

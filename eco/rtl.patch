@@ -104,25 +104,33 @@ diff -ruN a/rtl/completion_buffer.sv b/rtl/completion_buffer.sv
      logic [7:0]  weight0;
      logic [12:0] alpha0;
      logic [7:0]  weight1;
-@@ -188,6 +192,17 @@
+@@ -188,6 +192,25 @@
      end
    end
  
 +  // PT_KEEP changes only while the engine is idle, so the ECO's constraints
 +  // give its paths to the product registers and the entries two cycles. No
-+  // join may come in the two cycles after a change.
++  // join may come in the two cycles after a change. The two history
++  // registers serve this assertion only, and synthesis removes them.
++  logic [14:0] pt_keep_seen1;
++  logic [14:0] pt_keep_seen2;
++
++  always_ff @(posedge clk) begin
++    pt_keep_seen1 <= {cfg_pt_keep_enabled, cfg_pt_keep};
++    pt_keep_seen2 <= pt_keep_seen1;
++  end
++
 +  always_ff @(posedge clk) begin
 +    if (reset_n_pin && !rst) begin
-+      assert (!(join_valid && (cfg_pt_keep != $past(cfg_pt_keep) || $past(cfg_pt_keep) != $past(cfg_pt_keep, 2))));
-+      assert (!(join_valid && (cfg_pt_keep_enabled != $past(cfg_pt_keep_enabled)
-+                               || $past(cfg_pt_keep_enabled) != $past(cfg_pt_keep_enabled, 2))));
++      assert (!(join_valid && ({cfg_pt_keep_enabled, cfg_pt_keep} != pt_keep_seen1
++                               || pt_keep_seen1 != pt_keep_seen2)));
 +    end
 +  end
 +
    // ==========================================================================
    // pT fetch and weighting
    // ==========================================================================
-@@ -260,6 +275,10 @@
+@@ -260,6 +283,10 @@
    logic [21:0] product_sum1;
    logic [13:0] weighted_pt0;
    logic [13:0] weighted_pt1;
@@ -133,7 +141,7 @@ diff -ruN a/rtl/completion_buffer.sv b/rtl/completion_buffer.sv
    logic        product_clk;
  
    always_ff @(posedge clk) begin
-@@ -277,9 +296,29 @@
+@@ -277,9 +304,29 @@
      .gated_clk (product_clk)
    );
  
@@ -165,7 +173,7 @@ diff -ruN a/rtl/completion_buffer.sv b/rtl/completion_buffer.sv
    end
  
    assign product_sum0 = product0[21:0] + product0[43:22];
-@@ -348,6 +387,8 @@
+@@ -348,6 +395,8 @@
      );
  
      always_ff @(posedge joined_clk) begin
@@ -174,7 +182,7 @@ diff -ruN a/rtl/completion_buffer.sv b/rtl/completion_buffer.sv
        joined.weight0 <= join_weight0;
        joined.alpha0  <= join_alpha0;
        joined.weight1 <= join_weight1;
-@@ -485,14 +526,25 @@
+@@ -485,14 +534,25 @@
    logic        bypass;
    logic [13:0] leave_pt0;
    logic [13:0] leave_pt1;

@@ -163,7 +163,7 @@ does not contain. The four-state and scan-shift checks need Icarus Verilog
 | `make prove-mutants` | equivalence proofs of the tile mutants that no bench run can see, and of the load-bus rules they rest on (SymbiYosys) |
 | `make puppi_tile-place`, `make puppi_tile`, `make puppi_tile-views` | the tile flow to placement, to GDS, or to its LEF and Liberty views |
 | `make puppi_top-place`, `make puppi_top` | the top flow to placement, or to GDS |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, then the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, then the project's own checks; a level's sign-off runs beside the next level's build and the ECO's beside the own checks (`scripts/signoff_lanes.sh`, logs in `build/lanes`) |
 | `make measure` | tile utilization, channels, SLVT share, clock arrival by sink group, flat timing across the hierarchy and the tile views against it, at SS and FF |
 | `make puppi_tile-measure-power`, `make puppi_top-measure-power` | sign-off's power split by cell kind and by unit, with the workload window's energy |
 | `make puppi_tile-measure-hold`, `make puppi_top-measure-hold` | the hold cells of a level by what they serve: ports, scan inputs, or registers and macros |
