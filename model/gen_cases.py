@@ -956,6 +956,9 @@ KEEP_EVENTS    = 5
 KEEP_THRESHOLD = 0x1A68
 KEEP_REGION    = (2, 3)
 KEEP_EMPTY     = 3
+EDGE_SEED      = 7708
+EDGE_MIN_FIRST = 0x50
+EDGE_MAX_FIRST = 0x68
 
 
 def spread_weight(rng):
@@ -976,21 +979,22 @@ def with_pt(word, pt):
     return (word & ~PT_MAX) | pt
 
 
-def kept_pt(rng):
+def kept_pt(rng, threshold):
     roll = rng.random()
     if roll < 1 / 6:
-        return KEEP_THRESHOLD
+        return threshold
     if roll < 1 / 3:
         return PT_MAX
-    return rng.randint(KEEP_THRESHOLD, PT_MAX)
+    return rng.randint(threshold, PT_MAX)
 
 
-def all_kept_region(rng, traffic):
+def all_kept_region(rng, traffic, threshold):
     # KEEP_EMPTY empty slots in each lane, every other slot kept
     words = [draw_neutral(rng, traffic) for _ in range(2 * FULL_REGION)]
     empty = set(rng.sample(range(0, 2 * FULL_REGION, 2), KEEP_EMPTY))
     empty |= set(rng.sample(range(1, 2 * FULL_REGION, 2), KEEP_EMPTY))
-    return SentRegion([with_pt(word, 0 if index in empty else kept_pt(rng)) for index, word in enumerate(words)])
+    return SentRegion([with_pt(word, 0 if index in empty else kept_pt(rng, threshold))
+                       for index, word in enumerate(words)])
 
 
 def place_keep_values(rng, neutral, values, skip, taken):
@@ -1003,12 +1007,12 @@ def place_keep_values(rng, neutral, values, skip, taken):
         neutral[position].words[index] = with_pt(neutral[position].words[index], pt)
 
 
-def keep_case():
-    rng = random.Random(KEEP_SEED)
+def keep_case(name="pt_keep", threshold=KEEP_THRESHOLD, seed=KEEP_SEED, first=KEEP_FIRST):
+    rng = random.Random(seed)
     config = realistic_config(rng, (2, 12), (11000, 16000), (-340, -230), (300, 520))
-    config.pt_keep = KEEP_THRESHOLD
+    config.pt_keep = threshold
     config.weight_map = spread_weight_maps(rng)
-    case = Case("pt_keep", config)
+    case = Case(name, config)
     traffic = Traffic(reserved_noise=True)
 
     for event in range(KEEP_EVENTS):
@@ -1016,32 +1020,44 @@ def keep_case():
         skip = None
         if event == KEEP_REGION[0]:
             skip = KEEP_REGION[1]
-            neutral[skip] = all_kept_region(rng, traffic)
+            neutral[skip] = all_kept_region(rng, traffic, threshold)
 
         # Kept neutrals on both sides of the event boundary
         last = neutral[-1].words
-        neutral[0].words[0] = with_pt(neutral[0].words[0], kept_pt(rng))
-        last[-1] = with_pt(last[-1], kept_pt(rng))
+        neutral[0].words[0] = with_pt(neutral[0].words[0], kept_pt(rng, threshold))
+        last[-1] = with_pt(last[-1], kept_pt(rng, threshold))
         taken = {(0, 0), (model.REGIONS - 1, len(last) - 1)}
 
-        values = [(lane, pt) for lane in (0, 1) for pt in (KEEP_THRESHOLD, KEEP_THRESHOLD - 1, PT_MAX)]
-        values += [(lane, KEEP_THRESHOLD ^ (1 << bit)) for lane in (0, 1) for bit in range(event, 14, KEEP_EVENTS)]
-        place_keep_values(rng, neutral, values, skip, taken)
+        # A pT of 0 is an empty slot, which the traffic holds anyway
+        values = [(lane, pt) for lane in (0, 1) for pt in (threshold, threshold - 1, PT_MAX)]
+        values += [(lane, threshold ^ (1 << bit)) for lane in (0, 1) for bit in range(event, 14, KEEP_EVENTS)]
+        place_keep_values(rng, neutral, [(lane, pt) for lane, pt in values if pt], skip, taken)
 
-        send_event(case.charged, KEEP_FIRST + event, charged)
-        send_event(case.neutral, KEEP_FIRST + event, neutral)
+        send_event(case.charged, first + event, charged)
+        send_event(case.neutral, first + event, neutral)
 
     # The tally is made once, by the check, and read by the notes
     outcome = {}
 
     def check(run):
-        errors, outcome["lines"] = keep_tally(run)
+        errors, outcome["lines"] = keep_tally(run, first)
         return errors
 
     case.checks.append(("hard-neutral keep", check))
     case.notes = [lambda run, line=line: outcome["lines"][line] for line in range(3)]
     case.reports = list(case.notes)
     return case
+
+
+# The two ends of PT_KEEP's range share one seed, so that the cases differ
+# in PT_KEEP alone among the configuration writes and a rewrite from one to
+# the other changes nothing else
+def keep_min_case():
+    return keep_case("pt_keep_min", 1, EDGE_SEED, EDGE_MIN_FIRST)
+
+
+def keep_max_case():
+    return keep_case("pt_keep_max", PT_MAX, EDGE_SEED, EDGE_MAX_FIRST)
 
 
 # ----------------------------------------------------------------------------
@@ -1227,11 +1243,13 @@ def neutral_results(run):
                 yield position, index % 2, neutral, total, alpha, weight_class, address
 
 
-def keep_tally(run):
-    # Every output word against the keep rule, and what the case holds
+def keep_tally(run, first):
+    # Every output word against the keep rule, and what the case holds. At
+    # a PT_KEEP of 1 no filled neutral lies below it, and the neighbour 0 is
+    # an empty slot.
     config = run.config
     threshold = config.pt_keep
-    neighbours = {threshold ^ (1 << bit) for bit in range(14)}
+    neighbours = {threshold ^ (1 << bit) for bit in range(14)} - {0}
     errors = []
     seen = Counter()
     neighbours_seen = set()
@@ -1285,9 +1303,12 @@ def keep_tally(run):
                     neighbours_seen.add((lane, neutral.pt))
 
     # Contents the case must hold
-    wanted_counts = [f"{kind} {lane}" for kind in ("empty", "whole empty", "kept", "at", "below", "largest")
-                     for lane in (0, 1)]
-    wanted_counts += ["whole filled", "kept, map weight below 255", "not kept, weight 255", "not kept, input bit 34"]
+    kinds = ("empty", "whole empty", "kept", "at", "below", "largest") if threshold > 1 else \
+        ("empty", "whole empty", "kept", "at", "largest")
+    wanted_counts = [f"{kind} {lane}" for kind in kinds for lane in (0, 1)]
+    wanted_counts += ["whole filled", "kept, map weight below 255"]
+    if threshold > 1:
+        wanted_counts += ["not kept, weight 255", "not kept, input bit 34"]
     errors += [f"no {name}" for name in wanted_counts if not seen[name]]
     if len(neighbours_seen) != 2 * len(neighbours):
         errors.append(f"{len(neighbours_seen)} of {2 * len(neighbours)} one-bit neighbours of PT_KEEP")
@@ -1297,7 +1318,7 @@ def keep_tally(run):
         f"at PT_KEEP {seen['at 0']}/{seen['at 1']}, one below {seen['below 0']}/{seen['below 1']}, "
         f"at 16383 {seen['largest 0']}/{seen['largest 1']}, "
         f"one-bit neighbours {len(neighbours_seen)} of {2 * len(neighbours)}",
-        f"event {KEEP_FIRST + KEEP_REGION[0]:#04x} region {KEEP_REGION[1]} keeps all {seen['whole filled']} "
+        f"event {first + KEEP_REGION[0]:#04x} region {KEEP_REGION[1]} keeps all {seen['whole filled']} "
         f"filled slots and holds {seen['whole empty 0']}/{seen['whole empty 1']} empty, "
         f"empty slots {seen['empty 0']}/{seen['empty 1']} with {seen['padding']} of padding",
         f"not kept at weight 255 {seen['not kept, weight 255']}, kept at map weight below 255 "
@@ -1432,7 +1453,7 @@ def main():
     if model.table_mismatches():
         raise SystemExit("model tables differ from the printed values; run puppi_model.py --check")
     for build in (workload_case, single_case, random_case, framing_case, defaults_case, pair_units_case,
-                  keep_case):
+                  keep_case, keep_min_case, keep_max_case):
         print(write_case(arguments.out, build()))
 
 
