@@ -19,6 +19,7 @@ include flow/measure.mk
 include flow/checks.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/eco_edges.mk
 
 # ----------------------------------------------------------------------------
 # Model and cases
