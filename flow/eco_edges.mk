@@ -7,7 +7,7 @@ EDGES_PATCH := eco/edges_tb.patch
 EDGES_BENCH := build/eco_edges/tb/puppi_tb.sv
 EDGES_CASES := $(wildcard tests/cases/pt_keep_min/*.hex tests/cases/pt_keep_max/*.hex)
 
-.PHONY: bench-eco-edges
+.PHONY: bench-eco-edges bench-eco-edges-bad
 
 # ----------------------------------------------------------------------------
 # Bench with the rewrite test
@@ -26,3 +26,9 @@ build/eco_edges/.patched: build/eco/.patched $(EDGES_PATCH)
 # ----------------------------------------------------------------------------
 bench-eco-edges: build/eco_edges/.patched $(EDGES_CASES)
 	scripts/eco_edges.sh build/eco/rtl $(EDGES_BENCH) build/eco_edges/good
+
+# The same runs on copies of the patched RTL with one fault each, all of
+# them or those named in FAULTS. It is expected to fail, and its last line
+# says whether every fault failed the check.
+bench-eco-edges-bad: build/eco_edges/.patched $(EDGES_CASES)
+	scripts/eco_edges_bad.sh $(EDGES_BENCH) build/eco_edges/bad $(FAULTS)
