@@ -239,11 +239,12 @@ F4     Bit 34 is held by a register, so with        minor     The interface stat
        ``jet_valid`` is low
 F5     Register fields and the rule are given in    minor     Left as it stands: each document states what    document                               not a fault
        three documents                                        its reader needs, and none contradicts another
-F6     The traffic tests only ``PT_KEEP`` = 6760    minor     The compare is proved equal to the rule for     ``make prove-keep-compare``; bench     open
-                                                              every pT and threshold, 1 and 16383 among       ``pt_keep``
-                                                              them. Traffic at those thresholds, and a
-                                                              rewrite of the threshold between traffic,
-                                                              is not run
+F6     The traffic tests only ``PT_KEEP`` = 6760    minor     Cases ``pt_keep_min`` and ``pt_keep_max`` (1    ``make prove-keep-compare``;           pass (14)
+                                                              and 16383), and a rewrite of the threshold      ``make bench-eco-edges`` on RTL
+                                                              between two bursts in a test of its own bench
+                                                              patch, outside the sign-off bench list. The
+                                                              compare is proved equal to the rule for every
+                                                              pT and threshold
 =====  ===========================================  ========  ==============================================  =====================================  ==========
 
 (5) The tile's bench passed on the gated pair unit (24 cycles per region,
@@ -291,3 +292,13 @@ no start cell moved and only the two ties of bit 34 were removed, setup is
 inside those figures, and the flat run gives +30.8 ps of setup at SS and +6.5 ps of hold at FF. The ECO adds 558
 cells against the plan's 250, listed in ``signoff/pending`` with its
 cause.
+
+(14) ``make bench-eco-edges`` builds the ECO's bench with the rewrite test
+of ``eco/edges_tb.patch`` and runs it on the patched RTL: the ``stalls``
+test on ``pt_keep_min`` and on ``pt_keep_max``, and the rewrite test from 1
+to 16383 and from 16383 to 1. The four runs pass. ``make
+bench-eco-edges-bad`` runs them on three copies of the patched RTL with one
+fault each (the compare taking > for >=, a rewrite of ``PT_KEEP`` that does
+not land, and ``PT_KEEP`` written while running), and each copy fails them.
+These runs are not in the sign-off bench list, so they are not run on the
+netlists and add nothing to coverage or mutants.
