@@ -82,7 +82,7 @@ early-top: build/puppi_top/1_synth.v
 # ----------------------------------------------------------------------------
 
 ci:
-	scripts/run_tests.sh model-check cases-check bench-top bench-tile bench-eco prove-keep-compare coverage mutants prove-mutants \
+	scripts/run_tests.sh model-check cases-check bench-top bench-tile bench-eco bench-eco-edges prove-keep-compare coverage mutants prove-mutants \
 	  puppi_tile-place puppi_tile-check-floorplan early-tile early-top
 
 # Every level to GDS, the command on each, then the project's own checks.

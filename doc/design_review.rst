@@ -293,12 +293,12 @@ inside those figures, and the flat run gives +30.8 ps of setup at SS and +6.5 ps
 cells against the plan's 250, listed in ``signoff/pending`` with its
 cause.
 
-(14) ``make bench-eco-edges`` builds the ECO's bench with the rewrite test
-of ``eco/edges_tb.patch`` and runs it on the patched RTL: the ``stalls``
+(14) In run 59, ``make bench-eco-edges`` built the ECO's bench with the
+rewrite test of ``eco/edges_tb.patch`` and ran it on the patched RTL: the ``stalls``
 test on ``pt_keep_min`` and on ``pt_keep_max``, and the rewrite test from 1
-to 16383 and from 16383 to 1. The four runs pass. ``make
-bench-eco-edges-bad`` runs them on three copies of the patched RTL with one
+to 16383 and from 16383 to 1. The four runs passed. ``make
+bench-eco-edges-bad`` ran them on three copies of the patched RTL with one
 fault each (the compare taking > for >=, a rewrite of ``PT_KEEP`` that does
-not land, and ``PT_KEEP`` written while running), and each copy fails them.
+not land, and ``PT_KEEP`` written while running), and each copy failed them.
 These runs are not in the sign-off bench list, so they are not run on the
 netlists and add nothing to coverage or mutants.

@@ -28,7 +28,6 @@ bench-eco-edges: build/eco_edges/.patched $(EDGES_CASES)
 	scripts/eco_edges.sh build/eco/rtl $(EDGES_BENCH) build/eco_edges/good
 
 # The same runs on copies of the patched RTL with one fault each, all of
-# them or those named in FAULTS. It is expected to fail, and its last line
-# says whether every fault failed the check.
+# them or those named in FAULTS. It passes when every fault fails the runs.
 bench-eco-edges-bad: build/eco_edges/.patched $(EDGES_CASES)
 	scripts/eco_edges_bad.sh $(EDGES_BENCH) build/eco_edges/bad $(FAULTS)

@@ -6,8 +6,8 @@
 # Usage: scripts/eco_edges_bad.sh BENCH_FILE WORK_FOLDER [FAULT...]
 # Each fault is one edit of its own copy of build/eco/rtl, on which
 # scripts/eco_edges.sh runs in full; without FAULT every fault is run.
-# Exit status 1 when every fault fails the check, which is the expected
-# outcome, 0 when a fault passes it and 2 when a fault cannot be run.
+# Exit status 0 when every fault fails the check, 1 when a fault passes it
+# and 2 when a fault cannot be run.
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -74,8 +74,8 @@ EOF
 done
 
 if [ ${#unseen[@]} -gt 0 ]; then
-    echo "eco_edges_bad: UNSEEN, the check passes with fault ${unseen[*]}"
-    exit 0
+    echo "eco_edges_bad: FAIL, the check passes with fault ${unseen[*]}"
+    exit 1
 fi
-echo "eco_edges_bad: every fault of ${#faults[@]} fails the check, as expected"
-exit 1
+echo "eco_edges_bad: PASS, every fault of ${#faults[@]} fails the check"
+exit 0

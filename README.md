@@ -159,7 +159,7 @@ does not contain. The four-state and scan-shift checks need Icarus Verilog
 | Command | What it does |
 |---|---|
 | `make test` | the test suite: model tables, regenerated cases, and `signoff --only lock,design,bench` at both levels |
-| `make ci` | the test suite, coverage and mutants, the mutant proofs, the tile flow through placement, the floorplan check and `signoff --early` on both levels |
+| `make ci` | the test suite, the ECO's edge runs (`make bench-eco-edges`), coverage and mutants, the mutant proofs, the tile flow through placement, the floorplan check and `signoff --early` on both levels |
 | `make prove-mutants` | equivalence proofs of the tile mutants that no bench run can see, and of the load-bus rules they rest on (SymbiYosys) |
 | `make puppi_tile-place`, `make puppi_tile`, `make puppi_tile-views` | the tile flow to placement, to GDS, or to its LEF and Liberty views |
 | `make puppi_top-place`, `make puppi_top` | the top flow to placement, or to GDS |
@@ -168,7 +168,7 @@ does not contain. The four-state and scan-shift checks need Icarus Verilog
 | `make puppi_tile-measure-power`, `make puppi_top-measure-power` | sign-off's power split by cell kind and by unit, with the workload window's energy |
 | `make puppi_tile-measure-hold`, `make puppi_top-measure-hold` | the hold cells of a level by what they serve: ports, scan inputs, or registers and macros |
 | `make bench-eco-edges` | the ECO's bench on its RTL with `PT_KEEP` at 1 and at 16383 and rewritten between two bursts, outside the sign-off bench list (`scripts/eco_edges.sh`, about 70 s on 4 cores) |
-| `make bench-eco-edges-bad` | the same runs on copies of the ECO's RTL with one fault each, expected to fail; `FAULTS=` picks some (`scripts/eco_edges_bad.sh`) |
+| `make bench-eco-edges-bad` | the same runs on copies of the ECO's RTL with one fault each, passing when every fault fails them; `FAULTS=` picks some (`scripts/eco_edges_bad.sh`) |
 | `make four-state-rtl`, `make four-state-netlist` | the four-state Icarus run: no control output unknown after reset |
 | `make puppi_tile-scan-shift`, `make puppi_top-scan-shift` | a pattern shifted through every scan chain in mode `shift` |
 | `make handoff` | the chip team's files in `build/handoff` from the signed-off databases: the top's GDS with the tile merged, LEF and Liberty (SS, TT, FF, max and min), both netlists, SPEF per corner and SDC per mode, the tile's views, timing reports by path group per level and flat, and the check of the top's abstracts |
