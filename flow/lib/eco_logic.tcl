@@ -910,6 +910,74 @@ read_sdc $sdc_func
 read_sdc $eco_sdc_func
 set_propagated_clock [all_clocks]
 read_spef $build_dir/6_final.spef
+
+# ----------------------------------------------------------------------------
+# Setup on the extracted wires
+# ----------------------------------------------------------------------------
+# The detailed route can leave a path under the margin that the estimates
+# passed (in run 58 the read-back's new gates read -9.9 ps at SS). The logic
+# cells of such a path take a faster flavour of their own footprint, added
+# cells first and the nearest the endpoint first, as far as hold through
+# each allows. Pins and outline stay, so no wire changes, and the
+# parasitics are extracted again for the new masters.
+foreach corner $eco_corners {
+  read_spef -corner $corner $build_dir/6_final.spef
+}
+array set start_name {}
+foreach inst $start_insts {
+  set start_name([string map {\\ {}} [$inst getName]]) 1
+}
+set setup_ends {}
+foreach path [find_timing_paths -path_delay max -corner SS -group_path_count 1000 \
+                -endpoint_path_count 1 -slack_max $eco_setup_margin_ps] {
+  lappend setup_ends [get_full_name [get_property $path endpoint]]
+}
+set setup_swaps 0
+foreach endpoint $setup_ends {
+  set before [path_slack max SS -to $endpoint]
+  set added_cells {}
+  set start_cells {}
+  foreach point [lreverse [get_property [worst_path max SS -to $endpoint] points]] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+    set cell [get_full_name [$pin instance]]
+    if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [get_property [get_cells $cell] ref_name]]} continue
+    if {[info exists start_name($cell)]} {
+      lappend start_cells $cell
+    } else {
+      lappend added_cells $cell
+    }
+  }
+  foreach cell [concat $added_cells $start_cells] {
+    if {[path_slack max SS -to $endpoint] >= $eco_setup_margin_ps} break
+    set master [get_property [get_cells $cell] ref_name]
+    set hold_floor [expr {min($eco_hold_margin_ps, [worst_hold -through [cell_output $cell]])}]
+    set chosen $master
+    foreach candidate [faster_flavours $master] {
+      replace_cell [get_cells $cell] $candidate
+      if {[worst_hold -through [cell_output $cell]] < $hold_floor} break
+      set chosen $candidate
+      if {[path_slack max SS -to $endpoint] >= $eco_setup_margin_ps} break
+    }
+    replace_cell [get_cells $cell] $chosen
+    if {$chosen ne $master} {
+      incr setup_swaps
+      puts "eco: $cell from $master to $chosen"
+    }
+  }
+  puts [format "eco: setup at %s from %.1f to %.1f ps" $endpoint $before [path_slack max SS -to $endpoint]]
+}
+puts "eco: $setup_swaps cells took a faster flavour for setup on the routed wires"
+if {$setup_swaps} {
+  write_db $build_dir/6_final.odb.part
+  write_verilog $build_dir/6_final.v
+  write_def $build_dir/6_final.def
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/6_final.spef
+  foreach corner $eco_corners {
+    read_spef -corner $corner $build_dir/6_final.spef
+  }
+}
 report_stage 6_final
 
 set block_views [file normalize $block_views]
