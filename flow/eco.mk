@@ -41,7 +41,7 @@ $(eval $(call flow_stage,puppi_top_eco,synth,1_synth.v,build/eco/.patched,\
 $(eval $(call flow_stage,puppi_top_eco,eco,6_final.odb,build/puppi_top_eco/1_synth.v,\
   build/puppi_top/6_final.odb $(FLOW_COMMON) $(FLOW_LIB)/eco_logic.tcl $(FLOW_LIB)/eco_patch.py \
   $(FLOW_LIB)/spef_without.py $(FLOW_LIB)/eco_picture.py constraints/puppi_top_eco.func.sdc \
-  $(FLOW_LIB)/stream.py $(ECO_SETUP) $(puppi_top_sdc) $(puppi_top_views),\
+  $(FLOW_LIB)/stream.py $(FLOW_LIB)/eco_apply_swaps.tcl $(ECO_SETUP) $(puppi_top_sdc) $(puppi_top_views),\
   $(OPENROAD_VERSION),$(call run_openroad,eco_logic)))
 
 puppi_top_eco: puppi_top_eco-eco

@@ -918,8 +918,7 @@ read_spef $build_dir/6_final.spef
 # passed (in run 58 the read-back's new gates read -9.9 ps at SS). The logic
 # cells of such a path take a faster flavour of their own footprint, added
 # cells first and the nearest the endpoint first, as far as hold through
-# each allows. Pins and outline stay, so no wire changes, and the
-# parasitics are extracted again for the new masters.
+# each allows. Pins and outline stay, so no wire changes.
 foreach corner $eco_corners {
   read_spef -corner $corner $build_dir/6_final.spef
 }
@@ -932,7 +931,7 @@ foreach path [find_timing_paths -path_delay max -corner SS -group_path_count 100
                 -endpoint_path_count 1 -slack_max $eco_setup_margin_ps] {
   lappend setup_ends [get_full_name [get_property $path endpoint]]
 }
-set setup_swaps 0
+set setup_swaps {}
 foreach endpoint $setup_ends {
   set before [path_slack max SS -to $endpoint]
   set added_cells {}
@@ -961,19 +960,19 @@ foreach endpoint $setup_ends {
     }
     replace_cell [get_cells $cell] $chosen
     if {$chosen ne $master} {
-      incr setup_swaps
+      lappend setup_swaps [list [[sta::sta_to_db_inst [get_cells $cell]] getName] $chosen]
       puts "eco: $cell from $master to $chosen"
     }
   }
   puts [format "eco: setup at %s from %.1f to %.1f ps" $endpoint $before [path_slack max SS -to $endpoint]]
 }
-puts "eco: $setup_swaps cells took a faster flavour for setup on the routed wires"
-if {$setup_swaps} {
-  write_db $build_dir/6_final.odb.part
-  write_verilog $build_dir/6_final.v
-  write_def $build_dir/6_final.def
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/6_final.spef
+puts "eco: [llength $setup_swaps] cells took a faster flavour for setup on the routed wires"
+if {[llength $setup_swaps]} {
+  set channel [open $build_dir/6_final_setup_swaps.txt w]
+  puts $channel [join $setup_swaps \n]
+  close $channel
+  exec env BLOCK=$block [info nameofexecutable] -exit -no_splash flow/lib/eco_apply_swaps.tcl \
+    >@ stdout 2>@ stderr
   foreach corner $eco_corners {
     read_spef -corner $corner $build_dir/6_final.spef
   }
