@@ -277,19 +277,18 @@ net to 267.1 ps.
 31,500 of the recovery's target and the specification's ceiling of 32,000.
 
 (12) ``make bench-eco``: the ECO's twelve bench runs on the patched RTL
-pass. In the sign-off of run 56 the patched RTL reaches 99.82% of lines and
+pass. In the sign-off of run 61 the patched RTL reaches 99.82% of lines and
 99.40% of branches, and 29 of 30 mutants are killed; the survivor is
 ``neutral_feeder.sv`` line 282 (``~charged_busy`` stuck at 1), which the
 patch leaves as release 1.1 had it and ``make prove-mutants`` proves
-equivalent. The bench, gate-level runs and the four-state run on the ECO's
-netlist pass in run 56. The four-state run of the ECO's RTL fails to load
-in Icarus, whose runtime has no ``$past`` (``signoff/pending``).
+equivalent. The bench, gate-level runs and the four-state runs on the ECO's RTL and
+netlist pass in run 61.
 
-(13) Runs 45 to 54 are the ECO's trials and runs 55 and 56 its release
-build. On run 56's routed database the frozen and equivalence checks pass,
+(13) Runs 45 to 54 are the ECO's trials, and runs 58 and 61 build release
+1.2. On run 61's routed database the frozen and equivalence checks pass,
 no start cell moved and only the two ties of bit 34 were removed, setup is
-+30.8 ps at SS and hold +8.5 ps at FF, with the weight bits and bit 34
-inside those figures, and the flat run gives +30.8 ps of setup at SS and +6.5 ps of hold at FF. The ECO adds 558
++22.0 ps at SS and hold +7.2 ps at FF, with the weight bits and bit 34
+inside those figures, and the flat run gives +22.0 ps of setup at SS and +6.5 ps of hold at FF. The ECO adds 546
 cells against the plan's 250, listed in ``signoff/pending`` with its
 cause.
 

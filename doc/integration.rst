@@ -578,22 +578,23 @@ The sustained workload that gives the power figures leaves ``PT_KEEP`` at
 Release 1.2 keeps release 1.1's ports, pins, pin order, outline, placement
 and clock tree, which sign-off's frozen check compares with release 1.1's
 database, so the outline, pin, supply and budget figures of this document
-stand for both releases. The figures that changed are given below from
-runs 55 and 56, the build of release 1.2, and its hand-off (run 57).
+stand for both releases. The figures that changed are given below from run
+61, the build of release 1.2, and from the hand-off of run 57, which was
+made from run 56's build and not repeated on run 61's.
 
 ==================================  ==================  ==================
-Figure                              Release 1.1 (43)    Release 1.2 (56)
+Figure                              Release 1.1 (43)    Release 1.2 (61)
 ==================================  ==================  ==================
-Worst setup, SS (sign-off)          +6.1 ps             +30.8 ps
-Worst hold, FF (sign-off)           +9.1 ps             +8.5 ps
-Flat run, setup SS and FF           +6.1, +243.5 ps     +30.8, +247.3 ps
-Flat run, hold SS and FF            +24.2, +6.5 ps      +24.3, +6.5 ps
-Worst slew, SS                      270.4 ps            290.7 ps
-Power, sustained workload (TT)      120.34 mW           120.42 mW
+Worst setup, SS (sign-off)          +6.1 ps             +22.0 ps
+Worst hold, FF (sign-off)           +9.1 ps             +7.2 ps
+Flat run, setup SS and FF           +6.1, +243.5 ps     +22.0, +245.3 ps
+Flat run, hold SS and FF            +24.2, +6.5 ps      +23.7, +6.5 ps
+Worst slew, SS                      270.4 ps            270.4 ps
+Power, sustained workload (TT)      120.34 mW           120.43 mW
 Static IR drop, VDD and VSS         1.75%, 1.14%        1.75%, 1.14%
-Top's own placed cells              31,248              31,804
+Top's own placed cells              31,248              31,792
 Scan chains 32 and 34               2,550 and 2,550     2,564 and 2,614
-Model against the flat run          0.1 ps              0.1 ps
+Model against the flat run          0.1 ps              0.1 ps (run 57)
 ==================================  ==================  ==================
 
 Release 1.2's hand-off is written by ``make handoff

@@ -373,3 +373,10 @@ the cause that the run before had shown, left the added cells at 604, 494
 and 559 against the plan's 250. The count stays over the plan because of the
 keep flags and the inverters of the scan flops' QN outputs (see the count
 above), and it stands in ``signoff/pending`` with its cause.
+
+Run 61, the build of release 1.2 ("Runs 58 to 61: release 1.2 from one
+build"), added 546 cells with the same method. The flags are the price of
+design review F1: weighting never raises the pT, so a stored weight of 255
+with a weighted pT at or above ``PT_KEEP`` marks exactly the kept
+neutrals, but that compare follows the entry read, which missed setup by
+25.9 ps at placement in run 46.

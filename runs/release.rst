@@ -10,7 +10,7 @@ Release  Commit       Build inputs   Clean build run  Release sign-off run
 =======  ===========  =============  ===============  ====================
 1.0      ``af65b4a``  ``de7a695``    34               35
 1.1      ``cf2f5d3``  ``cf2f5d3``    43               44
-1.2      ``d80829c``  ``d80829c``    55 and 56        57 (not signed off)
+1.2      ``9dec077``  ``9dec077``    58 and 61        not run (not signed off)
 =======  ===========  =============  ===============  ====================
 
 Run 35: release 1.0
@@ -360,3 +360,156 @@ The routed top of run 56 is shown above; the new cells are marked in the
 picture of "Runs 45 to 54". As in every sign-off run, the DRC deck ran on
 180 of the top's 900 windows, and the SRAM figures rest on typical-only
 models.
+
+Runs 58 to 61: release 1.2 from one build
+-----------------------------------------
+
+Run 58 is ``make signoff`` of commit ``383c699`` in a fresh clone with an
+empty ``build/`` folder, at 8 threads for every flow stage. That commit
+writes the ECO's RTL assertion of the two-cycle paths with two history
+registers in place of ``$past``, and runs ``make signoff`` in two lanes
+(``scripts/signoff_lanes.sh``): the sign-off of the tile and of the top
+beside the next level's build, and the ECO's sign-off beside the own
+checks. The tile and the top were built from synthesis, and the top's
+netlist and DEF equal run 55's byte for byte, and so run 43's. Both levels
+passed. The ECO stage added 546 cells (558 in run 56: without ``$past``
+the synthesis's names and ABC's result move by a few cells), and its
+sign-off failed setup:
+
+.. code-block:: text
+
+   SIGNOFF PASS puppi_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS puppi_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF FAIL puppi_top_eco (not signed off): 28 passed; failed: slack; open: goals; not applicable: antenna, rebuilt, faults, record
+   FAIL  slack  setup/func/SS: -0.009926 ns (at least 0), u_apb_config.access_index[1]_reg/QN to u_apb_config.response_rdata[2]_reg/D; 2 of 18081 endpoints miss, by 0.01322 ns in all
+
+Both misses end in new gates of the read-back (``eco_gate_20`` into
+``response_rdata[2]``, -9.9 ps, and ``eco_gate_4`` into
+``response_rdata[0]``, -3.3 ps), AO21x1 cells in RVT that drive 11 fF at
+the end of a ten-level path. The estimates at placement had left the ECO
++18.9 ps, and the stage had no repair on the extracted wires. Run 56 had
+the same structure at +30.8 ps. Release 1.1's own checks passed beside the
+ECO (``make measure``, both power splits, four-state on RTL and netlist,
+the tile's scan shift). Run 58 was stopped during the top's scan shift once
+the cause was known, so the ECO's own checks did not run on its database.
+
+Commit ``035eace`` adds a last step to the ECO stage. After the final
+extraction, the logic cells of each path under the 10 ps margin take a
+faster flavour of the same footprint, added cells first and the nearest
+the endpoint first, as far as hold through each allows. In an own session
+on run 58's database, the two gates took the LVT flavour, which moved
+``response_rdata[2]`` to +25.6 ps and ``response_rdata[0]`` to +23.0 ps,
+with hold unchanged.
+
+Run 59 is ``make bench-eco-edges`` on the patched RTL, outside the
+sign-off bench list: the ``stalls`` test with ``PT_KEEP`` at 1 and at
+16383 (cases ``pt_keep_min`` and ``pt_keep_max``), and a rewrite of
+``PT_KEEP`` between two bursts of traffic, from 1 to 16383 and back. The
+four runs passed, and ``make bench-eco-edges-bad`` saw each of its three
+faults fail them (the compare taking > for >=, a rewrite that does not
+land, and ``PT_KEEP`` written while running).
+
+Run 60 is ``make signoff`` of ``035eace`` in a fresh clone into which run
+58's ``build/puppi_tile`` and ``build/puppi_top`` were copied. Their input
+sums matched, so make rebuilt the ECO alone. Its first start stopped on a
+full disk and was started again on an emptied ECO folder. The ECO's
+sign-off then passed slack (36 of 36) but failed routing and LVS:
+
+.. code-block:: text
+
+   FAIL  lvs      6 of 7 items passed: gds/wires: 9 wires, vias or pins of the database are missing from the GDS
+   FAIL  routing  5 of 15 items passed: rules/Corner_Spacing/M2: 244 ... rules/Min_Area/M2: 19909 ...
+
+The swaps had been written into the database of the session that had
+extracted the parasitics, and the DEF that it wrote differed from run 58's
+in 948,796 lines of wiring where it should have differed in two masters.
+Commit ``9dec077`` writes the swaps to a list, which
+``flow/lib/eco_apply_swaps.tcl`` applies in a session of its own to the
+database written before extraction, and extracts again. On run 58's
+database its DEF differs from the start in the two masters alone. Run 60
+was stopped during the own checks.
+
+Run 61 is ``make signoff`` of ``9dec077`` in the clone of run 60, started
+at 23:07. The stamps of the tile and of the top held the same sums, so make
+rebuilt the ECO stage alone, from its synthesis of run 60, and ran every
+sign-off and own check of the list without a break. The ECO added 546
+cells, gave the two read-back gates the LVT flavour as in the own session,
+and its final report read +20.2 ps of setup at SS. The three sign-offs:
+
+.. code-block:: text
+
+   SIGNOFF PASS puppi_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS puppi_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF OPEN puppi_top_eco (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, faults, record
+   goals  cells_added: 546 (at most 250)
+   puppi_top_eco  setup_slack_ns=0.022015 hold_slack_ns=0.007183 synth_cells=27608 power_mw=120.43
+
+The worst setup path at SS is the read-back's, ``access_index[0]`` to
+``response_rdata[1]`` (+22.0 ps), and the worst hold at FF is a start path
+from ``u_tile_1`` into ``u_central_reduction.return_sum0[1][19]`` (+7.2
+ps). The frozen check counts 546 cells added, 2 removed (the ties of bit
+34), 1 resized, none moved and 19,989 nets rerouted. The worst slew is
+270.4 ps at SS (``input432/A``, release 1.1's), 29 of 30 mutants are killed
+(the survivor is release 1.1's ``neutral_feeder.sv`` line 282, proved by
+``make prove-mutants``), lines and branches are covered to 99.82% and
+99.40%, and the IR drop is 1.75% of VDD. DRC, LVS, routing, equivalence,
+RTL, bench and gate-level runs pass.
+
+The own checks of ``make signoff`` gave the results below. Release 1.1's
+(``make measure``, both power splits, four-state on RTL and netlist, the
+scan shift of both levels) passed as well.
+
+==================================  ======  ===================================================
+Check                               Result  Figure
+==================================  ======  ===================================================
+``measure-eco``                     PASS    flat setup +22.0 ps SS, +245.3 ps FF; hold +23.7 ps
+                                            SS, +6.5 ps FF; SLVT 9.68%
+``puppi_top_eco-measure-power``     PASS    120.43 mW, own cells 16.87 mW, clock network 4.73 mW
+``four-state-rtl-eco``              PASS    no control output unknown after reset
+``four-state-netlist-eco``          PASS    no control output unknown after reset
+``puppi_top_eco-scan-shift``        PASS    36 chains; chain 32 holds 2,564 flops, 34 holds 2,614
+``prove-keep-compare``              PASS    the compare equals the rule for every input
+==================================  ======  ===================================================
+
+The run ended at 01:25 with the summary ``19 passed, 0 failed``. It counts
+the ECO's sign-off step as passed, since ``signoff`` ends without an error
+on an open verdict.
+
+Run 61 is one uninterrupted ``make signoff`` of one commit, but not from an
+empty ``build/`` folder: its tile and top are run 58's, built from
+synthesis in a fresh clone of ``383c699``, whose flow stages and inputs
+``9dec077`` keeps. ``signoff run --release`` and ``make handoff
+HANDOFF_TOP=puppi_top_eco`` were not run on run 61's databases; run 57's
+were on run 56's. With the plan's bound on added cells open, the release
+run of ``puppi_top_eco`` would fail as run 57's did.
+
+The table sets release 1.2 against release 1.1 and the targets of section
+11 of the plan.
+
+=====================================  ==========  ===========  ===========
+Figure                                 Target      Run 43       Run 61
+=====================================  ==========  ===========  ===========
+Engine power, sign-off (mW)            within 0.3  120.34       120.43
+Worst setup, top, SS (ps)              >= +5       +6.1         +22.0
+Worst hold, top, FF (ps)               >= +3       +9.1         +7.2
+Flat run, setup SS and FF (ps)         >= +5       +6.1,        +22.0,
+                                                   +243.5       +245.3
+Flat run, hold SS and FF (ps)          >= +3       +24.2,       +23.7,
+                                                   +6.5         +6.5
+Worst slew, top, SS (ps)               <= 305      270.4        270.4
+Static IR drop, top (%)                <= 2.0      1.75         1.75
+Top's own cells, routed                <= 31,500   31,248       31,792
+Cells added by the ECO                 <= 250      --           546
+Start cells moved                      0           --           0
+Start cells removed                    ties of     --           2
+                                       bit 34
+=====================================  ==========  ===========  ===========
+
+.. image:: puppi_top_eco_route_61.png
+
+The routed top of run 61 is shown above, and the picture below marks the
+ECO's new cells on the spine, as in "Runs 45 to 54". As in every sign-off
+run, the DRC deck ran on 180 of the top's 900 windows, and the SRAM figures
+rest on typical-only models.
+
+.. image:: puppi_top_eco_new_cells_61.png

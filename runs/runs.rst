@@ -116,6 +116,22 @@ Run   Level       Stage        WNS (ps)   TNS (ps)  Hold    Overflow  DRC    Are
 57    puppi_tile  release      +38.1      0         +5.8    --        0      2,970      `Runs 55 to 57: release 1.2`_
 57    puppi_top   release      +30.8 (6)  0         +8.5    --        0      5,449      `Runs 55 to 57: release 1.2`_
       ECO         (fail)
+58    puppi_tile  sign-off     +38.1      0         +5.8    --        0      2,970      `Runs 58 to 61: release 1.2
+                                                                                        from one build`_
+58    puppi_top   sign-off     +6.1 (6)   0         +9.1    0         0      5,364      `Runs 58 to 61: release 1.2
+                                                                                        from one build`_
+58    puppi_top   sign-off     -9.9 (6)   -13.2     +7.2    --        0      5,448      `Runs 58 to 61: release 1.2
+      ECO         (fail)                                                                from one build`_
+59    puppi_top   bench        --         --        --      --        --     --         `Runs 58 to 61: release 1.2
+      ECO         (edges)                                                               from one build`_
+60    puppi_top   sign-off     --         --        --      --        --     5,448      `Runs 58 to 61: release 1.2
+      ECO         (fail, 10)                                                            from one build`_
+61    puppi_tile  sign-off     +38.1      0         +5.8    --        0      2,970      `Runs 58 to 61: release 1.2
+                                                                                        from one build`_
+61    puppi_top   sign-off     +6.1 (6)   0         +9.1    0         0      5,364      `Runs 58 to 61: release 1.2
+                                                                                        from one build`_
+61    puppi_top   sign-off     +22.0 (6)  0         +7.2    --        0      5,448      `Runs 58 to 61: release 1.2
+      ECO                                                                               from one build`_
 ====  ==========  ===========  =========  ========  ======  ========  =====  =========  ===========================
 
 (1) Unplaced estimate with ideal wires and RVT cells only.
@@ -136,6 +152,10 @@ followed a failed incremental route.
 
 (9) Hold at FF on the global route's estimates, on tile scan inputs that the
 ECO does not change.
+
+(10) Slack passed. Sign-off's routing check found corner-spacing and
+min-area markers on M2 to M6, in a database written after extraction, and
+the run was stopped before DRC.
 
 Records
 =======

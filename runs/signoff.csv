@@ -39,17 +39,17 @@ puppi_top_eco,bench_latency_cycles,28
 puppi_top_eco,bench_region_cycles,24
 puppi_top_eco,bench_traffic_end_ns,58981.9
 puppi_top_eco,bench_traffic_start_ns,56629.5
-puppi_top_eco,cell_area_um2,5449.39
+puppi_top_eco,cell_area_um2,5448.15
 puppi_top_eco,core_area_um2,81731.9
 puppi_top_eco,die_area_um2,84576.3
-puppi_top_eco,excepted_endpoints,672
+puppi_top_eco,excepted_endpoints,670
 puppi_top_eco,exceptions,18
-puppi_top_eco,hold_slack_ns,0.008469
+puppi_top_eco,hold_slack_ns,0.007183
 puppi_top_eco,max_delays_ns,0.943
 puppi_top_eco,multicycles,3
 puppi_top_eco,period_ns,0.943
-puppi_top_eco,power_mw,120.416
-puppi_top_eco,setup_slack_ns,0.030767
-puppi_top_eco,synth_cells,27632
-puppi_top_eco,timed_endpoints,36568
-puppi_top_eco,wire_length_um,521785
+puppi_top_eco,power_mw,120.426
+puppi_top_eco,setup_slack_ns,0.022015
+puppi_top_eco,synth_cells,27608
+puppi_top_eco,timed_endpoints,36567
+puppi_top_eco,wire_length_um,521631

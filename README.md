@@ -9,9 +9,9 @@ and is hardened in ASAP7 at 943 ps (1.06 GHz, SS 0.63 V 100 C) as eight
 identical tiles (`puppi_tile`) and a top level (`puppi_top`) with ten SRAM
 macros.
 
-![Routed top of release 1.2 (run 56): buffer block at the west end, four tiles above and four below the spine, weight maps at the east edge](runs/puppi_top_eco_route_56.png)
+![Routed top of release 1.2 (run 61): buffer block at the west end, four tiles above and four below the spine, weight maps at the east edge](runs/puppi_top_eco_route_61.png)
 
-**Release 1.2** is commit `d80829c` and keeps every neutral at or above a
+**Release 1.2** is built from commit `9dec077` and keeps every neutral at or above a
 programmable pT threshold (`PT_KEEP`, offset 0x038): such a neutral leaves
 with weight 255, its pT unweighted and bit 34 of its output word set.
 Release 1.2 is release 1.1's RTL with the patch in `eco/`, built by the
@@ -22,17 +22,21 @@ routed top, with the tile, the floorplan and every placed cell of the top
 kept. Its sign-off configuration is `signoff/puppi_top_eco.toml`, and
 `make handoff HANDOFF_TOP=puppi_top_eco` writes its hand-off.
 
-**Release 1.2 is not signed off.** Its build from a fresh clone (runs 55 and
-56, `runs/release.rst`) gave SIGNOFF PASS for `puppi_tile` and `puppi_top`
-and SIGNOFF OPEN for `puppi_top_eco`: 29 checks pass, and the one open item
-is the ECO plan's bound on added cells, 558 against 250, which stands in
-`signoff/pending` with its cause (`runs/eco_keep.rst`). Every own check of
-`make signoff` passed but one: the four-state run of the ECO's RTL does not
-load in Icarus, whose runtime has no `$past` (the ECO's netlist passes it).
-`signoff run --release` passes on `puppi_tile` and fails on `puppi_top_eco`
-for that item (run 57), and `make handoff HANDOFF_TOP=puppi_top_eco` passed
-all 34 steps on run 56's databases. The top's own routed cells are 31,804,
-over release 1.1's target of 31,500.
+**Release 1.2 is not signed off.** Run 61 (`runs/release.rst`), one
+uninterrupted `make signoff` of `9dec077` on the tile and top that run 58
+built from synthesis in a fresh clone with an empty `build/` folder, gave
+SIGNOFF PASS for `puppi_tile` and `puppi_top` and SIGNOFF OPEN for
+`puppi_top_eco`: 29 checks pass, and the one open item is the ECO plan's
+bound on added cells, 546 against 250, which stands in `signoff/pending`
+with its cause (`runs/eco_keep.rst`). Every own check of `make signoff`
+passed, the four-state run of the ECO's RTL among them. Runs 58 and 60, at the
+two commits before, failed the ECO's sign-off on setup at SS and on its
+routing, and the ECO stage was mended at both causes. `signoff run
+--release` and `make handoff` were not run on run 61's databases; on run
+56's, `--release` passed on `puppi_tile` and failed on `puppi_top_eco` for
+the same item (run 57), and `make handoff HANDOFF_TOP=puppi_top_eco` passed
+all 34 steps. The top's own routed cells are 31,792, over release 1.1's
+target of 31,500.
 
 **Release 1.1** is commit `cf2f5d3`. Releases are named by their commit,
 listed in `runs/release.rst`. Run 43 is `make signoff` of that commit from
@@ -71,27 +75,27 @@ survivors 101 and 109 rest on reasoning and top survivor 111 on an
 undecided proof; and the trunk review's K1, K2, K4, K5 and K6 were not
 adopted (`doc/design_review.rst`).
 
-`signoff/pending` holds the ECO's added cells and its RTL four-state run.
+`signoff/pending` holds the ECO's added cells.
 The limits that the chip team must know (typical-only SRAM models, DRC on
 part of the die and others) are listed in the integration notes, which give
 run 43's figures and, in their section "Release 1.2", those that the ECO
 changed. The table gives each target of the specification against release
-1.1 (run 43) and release 1.2 (runs 55 and 56, the tile and `puppi_top` from
-run 55, the ECO from run 56). Release 1.0 is in `runs/release.rst`. A dash
+1.1 (run 43) and release 1.2 (run 61, whose tile and `puppi_top` run 58
+built). Release 1.0 is in `runs/release.rst`. A dash
 means that the figure was not read for that run. RTL is frozen at `dddd159`;
 the changes since, with their reasons, are listed in the specification's
 "RTL freeze".
 
-| Target (specification) | Required | Release 1.1, run 43 | Release 1.2, runs 55 and 56 |
+| Target (specification) | Required | Release 1.1, run 43 | Release 1.2, run 61 |
 |---|---|---|---|
 | Sign-off, tile (`signoff run`) | SIGNOFF PASS | **PASS**, 27 checks | **PASS**, 27 checks |
 | Sign-off, top (`signoff run`) | SIGNOFF PASS | **PASS**, 29 checks | `puppi_top` **PASS**, 29 checks; `puppi_top_eco` **OPEN**, 29 checks pass, added cells open |
-| Core clock at SS | 943 ps | tile +38.1 ps; top +6.1 ps (sign-off) | tile +38.1 ps; top +30.8 ps (sign-off) |
-| Hold at FF | >= 0 | tile +5.8 ps; top +9.1 ps at FF, +24.2 ps at SS (sign-off) | tile +5.8 ps; top +8.5 ps at FF, +24.3 ps at SS (sign-off) |
+| Core clock at SS | 943 ps | tile +38.1 ps; top +6.1 ps (sign-off) | tile +38.1 ps; top +22.0 ps (sign-off) |
+| Hold at FF | >= 0 | tile +5.8 ps; top +9.1 ps at FF, +24.2 ps at SS (sign-off) | tile +5.8 ps; top +7.2 ps at FF, +23.7 ps at SS (sign-off) |
 | Throughput, full-rate workload | 24 cycles per region | 24.00 (sign-off bench) | 24.00 (sign-off bench) |
 | Latency, buffer read to output | <= 34 cycles | 28 (sign-off bench) | 28 (sign-off bench) |
 | Tile cells (C = 6) | about 26,000, planned 21,300 | 21,878 synthesized, 21,719 routed | 21,878 synthesized, 21,719 routed |
-| Top's own cells | about 16,000, planned 27,000 | 27,275 synthesized, 31,248 routed; sign-off's size check counts 25,638 logic cells against 48,000 | 27,632 synthesized, 31,804 routed, of which 558 added by the ECO (plan: 250); sign-off's size check counts 25,970 logic cells against 48,000 |
+| Top's own cells | about 16,000, planned 27,000 | 27,275 synthesized, 31,248 routed; sign-off's size check counts 25,638 logic cells against 48,000 | 27,608 synthesized, 31,792 routed, of which 546 added by the ECO (plan: 250); sign-off's size check counts 25,940 logic cells against 48,000 |
 | Tile utilization | 54% | 55.73% (`make measure`) | 55.73% (`make measure`) |
 | Tile outline | 2:1, frozen | 104.976 x 54.000 um | 104.976 x 54.000 um |
 | Channels between tiles | <= 10 um | 5.424 um (`make measure`) | 5.424 um (`make measure`) |
@@ -100,13 +104,13 @@ the changes since, with their reasons, are listed in the specification's
 | SLVT share | <= 35% per level | tile 14.47%, top 9.66% (`make measure`) | tile 14.47%, top 9.66% (`make measure`) |
 | Top global-route overflow | 0 | 0 | -- |
 | Static IR drop | 1% tile, 2% top | tile 0.34%; top VDD 1.75%, VSS 1.14% | tile 0.34%; top VDD 1.75%, VSS 1.14% |
-| Slew at SS | <= 320 ps | top 270.4 ps at `input432/A`; tile 288.3 ps at `charged_word[83]_reg/SI` | top 290.7 ps at `_43839_/B2`; tile 288.3 ps |
-| Clock skew, insertion | -- | tile 39.6 ps; top 71.6 ps skew, 309.8 ps mean arrival, port-register skew 45.0 ps (sign-off) | tile 39.6 ps; top 72.3 ps skew, 310.4 ps mean arrival, port-register skew 45.1 ps (sign-off) |
-| Four-state simulation | no control output unknown | PASS, RTL and netlist | tile and `puppi_top` PASS, RTL and netlist; ECO netlist PASS, ECO RTL does not load in Icarus (`$past`, pending) |
-| Scan shift | every chain | tile 4 chains, PASS; top 36 chains (32 tile chains of 680 and 681 flops, 3 of 2,550 and one of 84), PASS | tile 4 chains, PASS; top 36 chains (32 tile chains of 680 and 681 flops, 2,564, 2,550, 2,614 and 84), PASS |
-| Flat timing across the hierarchy | met at SS and FF | setup +6.1 ps SS, +243.5 ps FF; hold +24.2 ps SS, +6.5 ps FF, from sign-off's reference register (`make measure`) | setup +30.8 ps SS, +247.3 ps FF; hold +24.3 ps SS, +6.5 ps FF (`make measure-eco`) |
-| Power, sustained workload | -- | 120.34 mW at TT, an estimate (typical-only SRAM models); top's own cells 16.78 mW, of which the clock network 4.72 mW | 120.42 mW at TT, an estimate (typical-only SRAM models), 0.08 mW over release 1.1; top's own cells 16.86 mW, of which the clock network 4.73 mW |
-| Top model against the flat run | within 5 ps | 0.1 ps at SS and at FF, 1,980 port slacks each (`make handoff`, run 44) | 0.1 ps at SS and at FF, 1,988 port slacks each (`make handoff HANDOFF_TOP=puppi_top_eco`, run 57) |
+| Slew at SS | <= 320 ps | top 270.4 ps at `input432/A`; tile 288.3 ps at `charged_word[83]_reg/SI` | top 270.4 ps at `input432/A`; tile 288.3 ps |
+| Clock skew, insertion | -- | tile 39.6 ps; top 71.6 ps skew, 309.8 ps mean arrival, port-register skew 45.0 ps (sign-off) | tile 39.6 ps; top port-register skew 47.0 ps at SS, mean arrival of the port registers 312.1 ps (sign-off) |
+| Four-state simulation | no control output unknown | PASS, RTL and netlist | PASS, RTL and netlist, at all three configurations |
+| Scan shift | every chain | tile 4 chains, PASS; top 36 chains (32 tile chains of 680 and 681 flops, 3 of 2,550 and one of 84), PASS | tile 4 chains, PASS; top 36 chains (32 tile chains of 680 and 681 flops, 2,564, 2,550, 2,614 and 84), PASS (run 61) |
+| Flat timing across the hierarchy | met at SS and FF | setup +6.1 ps SS, +243.5 ps FF; hold +24.2 ps SS, +6.5 ps FF, from sign-off's reference register (`make measure`) | setup +22.0 ps SS, +245.3 ps FF; hold +23.7 ps SS, +6.5 ps FF (`make measure-eco`) |
+| Power, sustained workload | -- | 120.34 mW at TT, an estimate (typical-only SRAM models); top's own cells 16.78 mW, of which the clock network 4.72 mW | 120.43 mW at TT, an estimate (typical-only SRAM models), 0.09 mW over release 1.1; top's own cells 16.87 mW, of which the clock network 4.73 mW |
+| Top model against the flat run | within 5 ps | 0.1 ps at SS and at FF, 1,980 port slacks each (`make handoff`, run 44) | not run on run 61; on run 56, 0.1 ps at SS and at FF, 1,988 port slacks each (`make handoff HANDOFF_TOP=puppi_top_eco`, run 57) |
 
 Runs are described in `runs/runs.rst`. Run 33, the first clean build, failed
 the top's sign-off on one slew and one hold path; the ECO stage was changed
