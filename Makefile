@@ -8,7 +8,7 @@ JOBS        ?= 14
 FLOW_BLOCKS := puppi_tile puppi_top
 
 .PHONY: all test ci model-check cases cases-check bench-top bench-tile mutants coverage prove-mutants bump-sources \
-        signoff-tile signoff-top \
+        signoff-tile signoff-top signoff-lanes-test \
         early-tile early-top signoff clean
 
 all: puppi_top
@@ -83,7 +83,7 @@ early-top: build/puppi_top/1_synth.v
 
 ci:
 	scripts/run_tests.sh model-check cases-check bench-top bench-tile bench-eco bench-eco-edges prove-keep-compare coverage mutants prove-mutants \
-	  puppi_tile-place puppi_tile-check-floorplan early-tile early-top
+	  puppi_tile-place puppi_tile-check-floorplan early-tile early-top signoff-lanes-test
 
 # Every level to GDS, the command on each, then the project's own checks.
 # A level's sign-off runs beside the next level's build, and the ECO's
@@ -94,6 +94,11 @@ SIGNOFF_ECO_JOBS  ?= 8
 
 signoff:
 	SIGNOFF_LANE_JOBS=$(SIGNOFF_LANE_JOBS) SIGNOFF_ECO_JOBS=$(SIGNOFF_ECO_JOBS) scripts/signoff_lanes.sh
+
+# make signoff's step counting on a stub make: a sign-off step passes only on
+# its level's SIGNOFF PASS line (OPEN, PARTIAL, FAIL, ERROR or none fail it)
+signoff-lanes-test:
+	scripts/signoff_lanes_test.sh build/lanes_test
 
 signoff-tile:
 	$(SIGNOFF) run signoff/puppi_tile.toml -j $(JOBS) --record --out build/signoff/puppi_tile

@@ -18,6 +18,8 @@
 #   SIGNOFF_ECO_JOBS   signoff's job count for the ECO beside the own checks
 #                      (default 8)
 # Each step runs even when an earlier one failed; the last line counts them.
+# A sign-off step passes only on its level's SIGNOFF PASS line, and the
+# summary names each sign-off step's verdict.
 # Each lane's log is in build/lanes and is printed when the lane ends.
 # ----------------------------------------------------------------------------
 
@@ -49,6 +51,30 @@ target() {
     step "$1" make --no-print-directory "${@:2}" "$1"
 }
 
+# signoff_target NAME LEVEL MAKE_ARGS...: a sign-off step. signoff exits 0
+# on SIGNOFF OPEN and PARTIAL, so the step passes only when make succeeds
+# and the step's output holds the verdict line "SIGNOFF PASS LEVEL". OPEN,
+# PARTIAL, FAIL, ERROR or no verdict line for the level fail the step. The
+# verdict word (or "none") is kept for the summary.
+signoff_target() {
+    local name=$1 level=$2
+    shift 2
+    echo "=== $name: make $* $name"
+    make --no-print-directory "$@" "$name" 2>&1 | tee "$state/$name.out"
+    local rc=${PIPESTATUS[0]}
+    local verdict
+    verdict=$(sed -nE "s/^SIGNOFF ([A-Z]+) $level([: ].*)?\$/\1/p" "$state/$name.out" | tail -n 1)
+    verdict=${verdict:-none}
+    echo "$verdict" > "$state/$name.verdict"
+    if [ "$rc" -eq 0 ] && [ "$verdict" = PASS ]; then
+        echo pass > "$state/$name"
+        echo "=== $name: PASS (make exit $rc, verdict $verdict for $level)"
+    else
+        echo fail > "$state/$name"
+        echo "=== $name: FAIL (make exit $rc, verdict $verdict for $level)"
+    fi
+}
+
 # wait_for NAME: until the build lane has ended step NAME, pass or fail
 wait_for() {
     while [ ! -e "$state/$1" ]; do
@@ -64,9 +90,9 @@ build_lane() {
 
 release_signoff_lane() {
     wait_for puppi_tile-views
-    target signoff-tile "JOBS=$lane_jobs"
+    signoff_target signoff-tile puppi_tile "JOBS=$lane_jobs"
     wait_for puppi_top
-    target signoff-top "JOBS=$lane_jobs"
+    signoff_target signoff-top puppi_top "JOBS=$lane_jobs"
 }
 
 own_checks=(
@@ -85,7 +111,7 @@ wait "$build_pid"
 cat "$state/build.log"
 
 # The ECO's database is made (or its step failed and the sign-off says so)
-target signoff-eco "JOBS=$eco_jobs" -o build/puppi_top_eco/6_final.odb > "$state/eco.log" 2>&1 &
+signoff_target signoff-eco puppi_top_eco "JOBS=$eco_jobs" -o build/puppi_top_eco/6_final.odb > "$state/eco.log" 2>&1 &
 eco_pid=$!
 for name in "${own_checks[@]}"; do
     target "$name"
@@ -110,6 +136,9 @@ for name in "${order[@]}"; do
         failed=$((failed + 1))
         failures+=("$name")
     fi
+done
+for name in signoff-tile signoff-top signoff-eco; do
+    echo "$name: verdict $(cat "$state/$name.verdict" 2>/dev/null || echo none), step $(cat "$state/$name" 2>/dev/null || echo 'not run')"
 done
 if [ "$failed" -gt 0 ]; then
     echo "failed steps: ${failures[*]}"

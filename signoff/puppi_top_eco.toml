@@ -33,9 +33,18 @@ except = [
 ]
 reason = "PT_KEEP's registers and gate, the entries' keep flags, the registers of bit 34 and any new gate copy are new sinks of the clock tree; the two ties that drove bit 34 alone are removed"
 
+# The bound on added cells is the patch counted by kind, about 440 cells:
+# 78 registers (14 of PT_KEEP, 62 keep flags in the entries, 2 of bit 34),
+# 1 clock gate, 33 inverters of start nets and about 325 cells of logic, of
+# which about 85 invert the scan flops' QN outputs (the kit's scan flops have
+# no Q). At most 160 cells of repair come on top: buffers on new nets to half
+# the slew limit, fanout and scan enable buffers, and hold cells. So the
+# top's own routed cells stay at most 31,850 (release 1.1 routes 31,248).
+# The plan's first count of 250 came before the keep flags and the QN
+# inverters were counted; the ECO plan's corrected bound is 600.
 [[goal]]
-figure = "cells_added"             # the ECO plan's bound
-max    = 250
+figure = "cells_added"             # the ECO plan's corrected bound, counted by kind above
+max    = 600
 
 [[goal]]
 figure = "cells_moved"
