@@ -796,6 +796,33 @@ stays as release 1.1's. ``make`` applies the RTL patch in ``eco/`` to a copy
 under ``build/eco``, and the ECO is signed off under its own configuration
 as design ``puppi_top_eco``.
 
+Release 1.2 has release 1.1's margins: setup at least +5 ps, hold at least
++3 ps, worst slew at most 305 ps, IR drop within the top's 2.0% share, and
+power at the locked workload (which leaves ``PT_KEEP`` at 0) within 0.3 mW
+of release 1.1's 120.34 mW. No start cell moves, and none is removed but
+the two ties of bit 34. The ECO adds at most 600 cells, so that the top's
+own routed cells stay at most 31,850 (release 1.1 routes 31,248). The bound
+is the patch counted by kind, about 440 cells, and at most 160 cells of
+repair:
+
+==========================================================================  ===========
+Kind                                                                        Cells
+==========================================================================  ===========
+Registers: 14 of ``PT_KEEP``, 62 keep flags, 2 of bit 34                    78
+Clock gate of ``PT_KEEP``                                                   1
+Inverters of start nets                                                     33
+Logic, with its inverters                                                   about 325
+Repair: buffers on new nets, fanout and scan enable buffers, hold cells     at most 160
+Added                                                                       at most 600
+==========================================================================  ===========
+
+The first count, 250, was made before the keep flags, which the setup miss
+of a compare after the entry read called for, and before the inverters that
+the kit's QN-only scan flops need were counted. No requirement fixes the
+count, so the bound is corrected, not relaxed. The ECO's sign-off
+configuration holds it as the goal ``cells_added``, and ``make
+eco-cells-by-kind`` counts a build's added cells by these kinds.
+
 Sizing parameter
 ================
 

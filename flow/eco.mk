@@ -6,7 +6,7 @@
 ECO_PATCHES := eco/rtl.patch eco/puppi_tb.patch
 ECO_SOURCES := $(wildcard rtl/*.sv) tb/puppi_tb.sv
 
-.PHONY: eco-sources puppi_top_eco bench-eco signoff-eco early-eco prove-keep-compare
+.PHONY: eco-sources puppi_top_eco bench-eco signoff-eco early-eco prove-keep-compare eco-cells-by-kind
 
 # ----------------------------------------------------------------------------
 # Patched copy of the RTL and the bench
@@ -61,6 +61,13 @@ early-eco: build/puppi_top_eco/1_synth.v
 
 signoff-eco: build/puppi_top_eco/6_final.odb
 	$(SIGNOFF) run signoff/puppi_top_eco.toml -j $(JOBS) --record --out build/signoff/puppi_top_eco
+
+# The added cells counted by the kinds of the ECO plan's bound, from the
+# routed ECO (no prerequisite: it reads the database that is there)
+eco-cells-by-kind:
+	scripts/eco_cells_by_kind.py build/puppi_top_eco/reports/eco_new_cells.txt build/puppi_top_eco/6_final.v \
+	  > build/puppi_top_eco/reports/eco_cells_by_kind.txt
+	cat build/puppi_top_eco/reports/eco_cells_by_kind.txt
 
 # ----------------------------------------------------------------------------
 # Own checks on the ECO's database
