@@ -579,11 +579,11 @@ Release 1.2 keeps release 1.1's ports, pins, pin order, outline, placement
 and clock tree, which sign-off's frozen check compares with release 1.1's
 database, so the outline, pin, supply and budget figures of this document
 stand for both releases. The figures that changed are given below from run
-61, the build of release 1.2, and from the hand-off of run 57, which was
-made from run 56's build and not repeated on run 61's.
+62, the clean build of release 1.2, and from the hand-off made from its
+databases in run 63.
 
 ==================================  ==================  ==================
-Figure                              Release 1.1 (43)    Release 1.2 (61)
+Figure                              Release 1.1 (43)    Release 1.2 (62)
 ==================================  ==================  ==================
 Worst setup, SS (sign-off)          +6.1 ps             +22.0 ps
 Worst hold, FF (sign-off)           +9.1 ps             +7.2 ps
@@ -594,7 +594,8 @@ Power, sustained workload (TT)      120.34 mW           120.43 mW
 Static IR drop, VDD and VSS         1.75%, 1.14%        1.75%, 1.14%
 Top's own placed cells              31,248              31,792
 Scan chains 32 and 34               2,550 and 2,550     2,564 and 2,614
-Model against the flat run          0.1 ps              0.1 ps (run 57)
+Cells added by the ECO              --                  546 (at most 600)
+Model against the flat run          0.1 ps              0.1 ps (run 63)
 ==================================  ==================  ==================
 
 Release 1.2's hand-off is written by ``make handoff

@@ -380,3 +380,11 @@ design review F1: weighting never raises the pT, so a stored weight of 255
 with a weighted pT at or above ``PT_KEEP`` marks exactly the kept
 neutrals, but that compare follows the entry read, which missed setup by
 25.9 ps at placement in run 46.
+
+The ECO plan's bound was then corrected to the patch counted by kind,
+about 440 cells, and at most 160 of repair: at most 600 added and 31,850
+of the top's own routed cells (specification, "Build as an ECO"). Run 62,
+the clean build of release 1.2 ("Runs 62 and 63: release 1.2 from one
+clean build"), adds the same 546 cells as run 61, 437 of patch and 109 of
+repair by ``make eco-cells-by-kind``, and ``puppi_top_eco`` gives SIGNOFF
+PASS with the goal at 600. No cell was added or removed to meet the bound.

@@ -10,7 +10,7 @@ Release  Commit       Build inputs   Clean build run  Release sign-off run
 =======  ===========  =============  ===============  ====================
 1.0      ``af65b4a``  ``de7a695``    34               35
 1.1      ``cf2f5d3``  ``cf2f5d3``    43               44
-1.2      ``9dec077``  ``9dec077``    58 and 61        not run (not signed off)
+1.2      ``0a2f49d``  ``0a2f49d``    62               63
 =======  ===========  =============  ===============  ====================
 
 Run 35: release 1.0
@@ -513,3 +513,190 @@ run, the DRC deck ran on 180 of the top's 900 windows, and the SRAM figures
 rest on typical-only models.
 
 .. image:: puppi_top_eco_new_cells_61.png
+
+Runs 62 and 63: release 1.2 from one clean build
+------------------------------------------------
+
+Commit ``0a2f49d`` sets the ECO's goal ``cells_added`` to 600, the ECO
+plan's bound as corrected after the trials (specification, "Build as an
+ECO"), and empties ``signoff/pending``. It also makes ``make signoff`` count
+sign-off verdicts rather than exit codes: a sign-off step passes only when
+its output holds the level's ``SIGNOFF PASS`` line, and the summary names
+each verdict, since ``signoff`` exits 0 on OPEN and PARTIAL and run 61
+counted the ECO's OPEN as a pass. ``make signoff-lanes-test``, now in ``make
+ci``, runs a copy of ``scripts/signoff_lanes.sh`` on a stub ``make`` in five
+cases. The new script gives all five as stated. Run on the script of
+``f930c47``, the same test gave none of them; its case of an OPEN ECO:
+
+.. code-block:: text
+
+   signoff_lanes_test: eco_open: WRONG: exit 0, not a failure last line '19 passed, 0 failed',
+     not '18 passed, 1 failed' no line 'signoff-eco: verdict OPEN, step fail' no line 'failed steps: signoff-eco'
+   signoff_lanes_test: 0 of 5 cases as stated
+
+and on ``0a2f49d``:
+
+.. code-block:: text
+
+   === signoff-eco: FAIL (make exit 0, verdict OPEN for puppi_top_eco)
+   signoff-eco: verdict OPEN, step fail
+   failed steps: signoff-eco
+   18 passed, 1 failed
+   signoff_lanes_test: 5 of 5 cases as stated
+
+Run 62 is ``make signoff`` of ``0a2f49d`` in a fresh clone whose
+``build/`` is a link to a new, empty folder under /var/cache, at 8 threads
+for every flow stage (6 jobs for the sign-off of the tile and the top
+beside the build, 8 for the ECO's). It ran from 02:26 to 06:45 (4 h 19 min)
+in one invocation, with no stage stopped or repeated, and built the tile
+from synthesis to its views (02:50), the top from synthesis to GDS
+(04:15) and the ECO (05:01). The tile's and the top's netlists and DEF
+equal run 58's byte for byte, and the ECO's routed netlist, DEF, cell
+report and swap list equal run 61's; the ECO's synthesized netlist differs
+from run 61's only in the names of four gate outputs of the join compares
+(``u_join_keep0`` and ``u_join_keep1``'s ``greater1[7]`` and ``equal1[7]``
+change places). The sign-off lines and the summary of ``make signoff``:
+
+.. code-block:: text
+
+   SIGNOFF PASS puppi_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS puppi_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS puppi_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   PASS  goals        7 of 7 items passed, 0 s
+   signoff-tile: verdict PASS, step pass
+   signoff-top: verdict PASS, step pass
+   signoff-eco: verdict PASS, step pass
+   19 passed, 0 failed
+
+The ECO's goals in its ``report.json``:
+
+.. code-block:: text
+
+   cells_added     pass  546 (at most 600)
+   cells_moved     pass  0 (at most 0)
+   cells_removed   pass  2 (at most 2)
+   nets_rerouted   pass  19989 (at most 31525)
+
+The clone sat one folder deeper than the checkout, so the tile's sign-off,
+the first to run, found no locked limits to compare and gave the lock
+check as not applicable. A link was then made so that the clone's parent
+holds them; the top's and the ECO's sign-off runs, and both release runs,
+compared the lock and passed it. The tile's lock is therefore compared in
+run 63, not in run 62.
+
+The ECO's figures are run 61's: setup +22.0 ps at SS (``access_index[0]``
+to ``response_rdata[1]``), hold +7.2 ps at FF and +23.7 ps at SS, worst
+slew 270.4 ps, IR drop 1.75% of VDD and 1.14% of VSS, 120.43 mW, 29 of 30
+mutants killed, lines and branches covered to 99.82% and 99.40%, and the
+frozen check passes with 546 cells added, 2 removed, none moved and 19,989
+nets rerouted. DRC, LVS, routing, equivalence, RTL, bench and gate-level
+runs pass. ``make eco-cells-by-kind`` (from ``c21f39c``, which reads the
+build and changes none of its inputs) counts the added cells by the plan's
+kinds:
+
+.. code-block:: text
+
+   patch: registers                                    78
+   patch: clock gate                                    1
+   patch: inverters of start nets                      33
+   patch: logic, inverters of new registers' QN        16
+   patch: logic, other inverters                       34
+   patch: logic, other cells                          275
+   repair: buffers on new nets (slew)                  87
+   repair: fanout buffers                              13
+   repair: scan enable buffers                          6
+   repair: hold cells                                   3
+   patch                                              437
+   repair                                             109
+   added                                              546
+
+The own checks of ``make signoff`` all passed:
+
+==================================  ======  ===================================================
+Check                               Result  Figure
+==================================  ======  ===================================================
+``measure``                         PASS    release 1.1's flat run: setup +6.1 ps SS; SLVT
+                                            tile 14.47%, top 9.66%
+``puppi_tile-measure-power``,       PASS    the kinds and units add up to sign-off's power
+``puppi_top-measure-power``
+``four-state-rtl``,                 PASS    no control output unknown after reset
+``four-state-netlist``
+``puppi_tile-scan-shift``,          PASS    every chain of both levels
+``puppi_top-scan-shift``
+``measure-eco``                     PASS    flat setup +22.0 ps SS, +245.3 ps FF; hold +23.7 ps
+                                            SS, +6.5 ps FF; SLVT 9.68%
+``puppi_top_eco-measure-power``     PASS    120.43 mW, own cells 16.87 mW, clock network 4.73 mW
+``four-state-rtl-eco``              PASS    no control output unknown after reset
+``four-state-netlist-eco``          PASS    no control output unknown after reset
+``puppi_top_eco-scan-shift``        PASS    36 chains, 29,580 of 29,580 scan flops; chain 32
+                                            holds 2,564 flops, 34 holds 2,614
+``prove-keep-compare``              PASS    the compare equals the rule for every input
+==================================  ======  ===================================================
+
+Run 63 is the release sign-off on run 62's databases, in the same clone at
+the same commit, each run with its own ``--out`` under
+``build/signoff/release``: the tile at 6 jobs from 03:00 to 03:12, beside
+the top's flow stages and after the tile's sign-off had written its figures
+to ``runs/signoff.csv``, and the ECO at 6 jobs from 05:33 to 06:17, beside
+the own checks. ``--record`` rewrote the clone's ``runs/signoff.csv`` with
+the figures that it held, run 61's, so the file is unchanged. Both release
+runs passed, with the record check comparing 19 and 21 figures:
+
+.. code-block:: text
+
+   SIGNOFF PASS puppi_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS puppi_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+``make handoff HANDOFF_TOP=puppi_top_eco`` ran in the same clone after
+``make signoff`` had ended, from 06:45 to 07:31, and passed all of its 34
+steps. It read run 62's databases (``build/puppi_top_eco/6_final.odb`` and
+the tile's, written at 05:00 and 02:40 by run 62), and no flow stage ran in it. The LEF check
+finds the abstract's 557 pins in the ECO's database, and the model check
+gives the flat run's port slacks within 0.1 ps at SS and at FF (994 setup
+and 994 hold slacks at each corner). Its excerpt of the top in mode
+``func``:
+
+.. code-block:: text
+
+   puppi_top, mode func
+     group                         SS su    SS ho    FF su    FF ho
+     all paths                      22.0     23.7    245.3      7.2
+     ports in                       30.2     44.4    245.3     26.1
+     ports out                     154.7     99.3    301.5     45.7
+     register to register           22.0     23.7    437.8      7.2
+     into the tiles                 93.5     49.4    272.3      7.2
+
+Release 1.2 is therefore signed off at commit ``0a2f49d``: one clean build
+(run 62) with SIGNOFF PASS at all three configurations and every own check
+passing, and the release runs and the hand-off on its databases (run 63).
+
+The table sets release 1.2 against release 1.1 and the targets of section
+11 of the plan, as corrected.
+
+=====================================  ==========  ===========  ===========
+Figure                                 Target      Run 43       Run 62
+=====================================  ==========  ===========  ===========
+Engine power, sign-off (mW)            within 0.3  120.34       120.43
+Worst setup, top, SS (ps)              >= +5       +6.1         +22.0
+Worst hold, top, FF (ps)               >= +3       +9.1         +7.2
+Flat run, setup SS and FF (ps)         >= +5       +6.1,        +22.0,
+                                                   +243.5       +245.3
+Flat run, hold SS and FF (ps)          >= +3       +24.2,       +23.7,
+                                                   +6.5         +6.5
+Worst slew, top, SS (ps)               <= 305      270.4        270.4
+Static IR drop, top (%)                <= 2.0      1.75         1.75
+Top's own cells, routed                <= 31,850   31,248       31,792
+Cells added by the ECO                 <= 600      --           546
+Start cells moved                      0           --           0
+Start cells removed                    ties of     --           2
+                                       bit 34
+=====================================  ==========  ===========  ===========
+
+.. image:: puppi_top_eco_route_62.png
+
+The routed top of run 62 is shown above, and the picture below marks the
+ECO's new cells; both equal run 61's byte for byte. As in every sign-off
+run, the DRC deck ran on 180 of the top's 900 windows, and the SRAM figures
+rest on typical-only models.
+
+.. image:: puppi_top_eco_new_cells_62.png

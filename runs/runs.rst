@@ -132,6 +132,16 @@ Run   Level       Stage        WNS (ps)   TNS (ps)  Hold    Overflow  DRC    Are
                                                                                         from one build`_
 61    puppi_top   sign-off     +22.0 (6)  0         +7.2    --        0      5,448      `Runs 58 to 61: release 1.2
       ECO                                                                               from one build`_
+62    puppi_tile  sign-off     +38.1      0         +5.8    --        0      2,970      `Runs 62 and 63: release 1.2
+                                                                                        from one clean build`_
+62    puppi_top   sign-off     +6.1 (6)   0         +9.1    0         0      5,364      `Runs 62 and 63: release 1.2
+                                                                                        from one clean build`_
+62    puppi_top   sign-off     +22.0 (6)  0         +7.2    --        0      5,448      `Runs 62 and 63: release 1.2
+      ECO                                                                               from one clean build`_
+63    puppi_tile  release      +38.1      0         +5.8    --        0      2,970      `Runs 62 and 63: release 1.2
+                                                                                        from one clean build`_
+63    puppi_top   release      +22.0 (6)  0         +7.2    --        0      5,448      `Runs 62 and 63: release 1.2
+      ECO                                                                               from one clean build`_
 ====  ==========  ===========  =========  ========  ======  ========  =====  =========  ===========================
 
 (1) Unplaced estimate with ideal wires and RVT cells only.

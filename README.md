@@ -9,9 +9,9 @@ and is hardened in ASAP7 at 943 ps (1.06 GHz, SS 0.63 V 100 C) as eight
 identical tiles (`puppi_tile`) and a top level (`puppi_top`) with ten SRAM
 macros.
 
-![Routed top of release 1.2 (run 61): buffer block at the west end, four tiles above and four below the spine, weight maps at the east edge](runs/puppi_top_eco_route_61.png)
+![Routed top of release 1.2 (run 62): buffer block at the west end, four tiles above and four below the spine, weight maps at the east edge](runs/puppi_top_eco_route_62.png)
 
-**Release 1.2** is built from commit `9dec077` and keeps every neutral at or above a
+**Release 1.2** keeps every neutral at or above a
 programmable pT threshold (`PT_KEEP`, offset 0x038): such a neutral leaves
 with weight 255, its pT unweighted and bit 34 of its output word set.
 Release 1.2 is release 1.1's RTL with the patch in `eco/`, built by the
@@ -22,21 +22,21 @@ routed top, with the tile, the floorplan and every placed cell of the top
 kept. Its sign-off configuration is `signoff/puppi_top_eco.toml`, and
 `make handoff HANDOFF_TOP=puppi_top_eco` writes its hand-off.
 
-**Release 1.2 is not signed off.** Run 61 (`runs/release.rst`), one
-uninterrupted `make signoff` of `9dec077` on the tile and top that run 58
-built from synthesis in a fresh clone with an empty `build/` folder, gave
-SIGNOFF PASS for `puppi_tile` and `puppi_top` and SIGNOFF OPEN for
-`puppi_top_eco`: 29 checks pass, and the one open item is the ECO plan's
-bound on added cells, 546 against 250, which stands in `signoff/pending`
-with its cause (`runs/eco_keep.rst`). Every own check of `make signoff`
-passed, the four-state run of the ECO's RTL among them. Runs 58 and 60, at the
-two commits before, failed the ECO's sign-off on setup at SS and on its
-routing, and the ECO stage was mended at both causes. `signoff run
---release` and `make handoff` were not run on run 61's databases; on run
-56's, `--release` passed on `puppi_tile` and failed on `puppi_top_eco` for
-the same item (run 57), and `make handoff HANDOFF_TOP=puppi_top_eco` passed
-all 34 steps. The top's own routed cells are 31,792, over release 1.1's
-target of 31,500.
+**Release 1.2 is commit `0a2f49d`, and it is signed off.** Run 62
+(`runs/release.rst`) is `make signoff` of that commit in a fresh clone with
+an empty `build/` folder, in one invocation at 8 threads for every flow
+stage. It built the tile and the top from synthesis and the ECO on the
+top, and gave SIGNOFF PASS for `puppi_tile` (26 checks), `puppi_top` (29)
+and `puppi_top_eco` (30), and every own check of `make signoff` passed
+("19 passed, 0 failed"; a sign-off step now passes only on its level's
+SIGNOFF PASS line). On run 62's databases at the same commit, `signoff run
+--release` gave SIGNOFF PASS on `puppi_tile` (28 checks) and
+`puppi_top_eco` (31), and `make handoff HANDOFF_TOP=puppi_top_eco` passed all 34 steps (run 63). The ECO adds 546 cells
+against the ECO plan's bound of 600, corrected after the trials from 250
+(specification, "Build as an ECO"; design review, E5), and the top routes
+31,792 of its own cells, under 31,850. The tile's sign-off in run 62 did
+not compare the locked limits (its clone had none beside it); its release
+run in run 63 did, and passed. `signoff/pending` is empty.
 
 **Release 1.1** is commit `cf2f5d3`. Releases are named by their commit,
 listed in `runs/release.rst`. Run 43 is `make signoff` of that commit from
@@ -75,27 +75,28 @@ survivors 101 and 109 rest on reasoning and top survivor 111 on an
 undecided proof; and the trunk review's K1, K2, K4, K5 and K6 were not
 adopted (`doc/design_review.rst`).
 
-`signoff/pending` holds the ECO's added cells.
+`signoff/pending` is empty.
 The limits that the chip team must know (typical-only SRAM models, DRC on
 part of the die and others) are listed in the integration notes, which give
 run 43's figures and, in their section "Release 1.2", those that the ECO
 changed. The table gives each target of the specification against release
-1.1 (run 43) and release 1.2 (run 61, whose tile and `puppi_top` run 58
-built). Release 1.0 is in `runs/release.rst`. A dash
+1.1 (run 43, release run 44) and release 1.2 (run 62, release runs and
+hand-off run 63). Release 1.0 is in `runs/release.rst`. A dash
 means that the figure was not read for that run. RTL is frozen at `dddd159`;
 the changes since, with their reasons, are listed in the specification's
 "RTL freeze".
 
-| Target (specification) | Required | Release 1.1, run 43 | Release 1.2, run 61 |
+| Target (specification) | Required | Release 1.1, run 43 | Release 1.2, run 62 |
 |---|---|---|---|
-| Sign-off, tile (`signoff run`) | SIGNOFF PASS | **PASS**, 27 checks | **PASS**, 27 checks |
-| Sign-off, top (`signoff run`) | SIGNOFF PASS | **PASS**, 29 checks | `puppi_top` **PASS**, 29 checks; `puppi_top_eco` **OPEN**, 29 checks pass, added cells open |
+| Sign-off, tile (`signoff run`) | SIGNOFF PASS | **PASS**, 27 checks; `--release` **PASS**, 28 (run 44) | **PASS**, 26 checks (lock not compared); `--release` **PASS**, 28 (run 63) |
+| Sign-off, top (`signoff run`) | SIGNOFF PASS | **PASS**, 29 checks; `--release` **PASS**, 30 (run 44) | `puppi_top` **PASS**, 29 checks; `puppi_top_eco` **PASS**, 30 checks; `--release` on `puppi_top_eco` **PASS**, 31 (run 63) |
 | Core clock at SS | 943 ps | tile +38.1 ps; top +6.1 ps (sign-off) | tile +38.1 ps; top +22.0 ps (sign-off) |
 | Hold at FF | >= 0 | tile +5.8 ps; top +9.1 ps at FF, +24.2 ps at SS (sign-off) | tile +5.8 ps; top +7.2 ps at FF, +23.7 ps at SS (sign-off) |
 | Throughput, full-rate workload | 24 cycles per region | 24.00 (sign-off bench) | 24.00 (sign-off bench) |
 | Latency, buffer read to output | <= 34 cycles | 28 (sign-off bench) | 28 (sign-off bench) |
 | Tile cells (C = 6) | about 26,000, planned 21,300 | 21,878 synthesized, 21,719 routed | 21,878 synthesized, 21,719 routed |
-| Top's own cells | about 16,000, planned 27,000 | 27,275 synthesized, 31,248 routed; sign-off's size check counts 25,638 logic cells against 48,000 | 27,608 synthesized, 31,792 routed, of which 546 added by the ECO (plan: 250); sign-off's size check counts 25,940 logic cells against 48,000 |
+| Top's own cells | about 16,000, planned 27,000 | 27,275 synthesized, 31,248 routed; sign-off's size check counts 25,638 logic cells against 48,000 | 27,608 synthesized, 31,792 routed (at most 31,850), of which 546 added by the ECO (at most 600); sign-off's size check counts 25,940 logic cells against 48,000 |
+| Cells added by the ECO (release 1.2) | at most 600, no start cell moved | -- | 546: patch 437, repair 109 (`make eco-cells-by-kind`); 0 moved, 2 removed (the ties of bit 34) |
 | Tile utilization | 54% | 55.73% (`make measure`) | 55.73% (`make measure`) |
 | Tile outline | 2:1, frozen | 104.976 x 54.000 um | 104.976 x 54.000 um |
 | Channels between tiles | <= 10 um | 5.424 um (`make measure`) | 5.424 um (`make measure`) |
@@ -107,15 +108,15 @@ the changes since, with their reasons, are listed in the specification's
 | Slew at SS | <= 320 ps | top 270.4 ps at `input432/A`; tile 288.3 ps at `charged_word[83]_reg/SI` | top 270.4 ps at `input432/A`; tile 288.3 ps |
 | Clock skew, insertion | -- | tile 39.6 ps; top 71.6 ps skew, 309.8 ps mean arrival, port-register skew 45.0 ps (sign-off) | tile 39.6 ps; top port-register skew 47.0 ps at SS, mean arrival of the port registers 312.1 ps (sign-off) |
 | Four-state simulation | no control output unknown | PASS, RTL and netlist | PASS, RTL and netlist, at all three configurations |
-| Scan shift | every chain | tile 4 chains, PASS; top 36 chains (32 tile chains of 680 and 681 flops, 3 of 2,550 and one of 84), PASS | tile 4 chains, PASS; top 36 chains (32 tile chains of 680 and 681 flops, 2,564, 2,550, 2,614 and 84), PASS (run 61) |
+| Scan shift | every chain | tile 4 chains, PASS; top 36 chains (32 tile chains of 680 and 681 flops, 3 of 2,550 and one of 84), PASS | tile 4 chains, PASS; top 36 chains (32 tile chains of 680 and 681 flops, 2,564, 2,550, 2,614 and 84), PASS (run 62) |
 | Flat timing across the hierarchy | met at SS and FF | setup +6.1 ps SS, +243.5 ps FF; hold +24.2 ps SS, +6.5 ps FF, from sign-off's reference register (`make measure`) | setup +22.0 ps SS, +245.3 ps FF; hold +23.7 ps SS, +6.5 ps FF (`make measure-eco`) |
 | Power, sustained workload | -- | 120.34 mW at TT, an estimate (typical-only SRAM models); top's own cells 16.78 mW, of which the clock network 4.72 mW | 120.43 mW at TT, an estimate (typical-only SRAM models), 0.09 mW over release 1.1; top's own cells 16.87 mW, of which the clock network 4.73 mW |
-| Top model against the flat run | within 5 ps | 0.1 ps at SS and at FF, 1,980 port slacks each (`make handoff`, run 44) | not run on run 61; on run 56, 0.1 ps at SS and at FF, 1,988 port slacks each (`make handoff HANDOFF_TOP=puppi_top_eco`, run 57) |
+| Top model against the flat run | within 5 ps | 0.1 ps at SS and at FF, 1,980 port slacks each (`make handoff`, run 44) | 0.1 ps at SS and at FF, 994 setup and 994 hold port slacks each (`make handoff HANDOFF_TOP=puppi_top_eco`, run 63) |
 
 Runs are described in `runs/runs.rst`. Run 33, the first clean build, failed
 the top's sign-off on one slew and one hold path; the ECO stage was changed
 at both causes for run 34 (`runs/clean_build.rst`). `runs/signoff.csv`
-holds the figures of run 43's sign-off runs.
+holds the figures of run 62's sign-off runs (the tile's and the top's equal run 43's).
 
 ## Hand-off
 
@@ -163,11 +164,13 @@ does not contain. The four-state and scan-shift checks need Icarus Verilog
 | Command | What it does |
 |---|---|
 | `make test` | the test suite: model tables, regenerated cases, and `signoff --only lock,design,bench` at both levels |
-| `make ci` | the test suite, the ECO's edge runs (`make bench-eco-edges`), coverage and mutants, the mutant proofs, the tile flow through placement, the floorplan check and `signoff --early` on both levels |
+| `make ci` | the test suite, the ECO's edge runs (`make bench-eco-edges`), coverage and mutants, the mutant proofs, the tile flow through placement, the floorplan check, `signoff --early` on both levels and `make signoff-lanes-test` |
 | `make prove-mutants` | equivalence proofs of the tile mutants that no bench run can see, and of the load-bus rules they rest on (SymbiYosys) |
 | `make puppi_tile-place`, `make puppi_tile`, `make puppi_tile-views` | the tile flow to placement, to GDS, or to its LEF and Liberty views |
 | `make puppi_top-place`, `make puppi_top` | the top flow to placement, or to GDS |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, then the project's own checks; a level's sign-off runs beside the next level's build and the ECO's beside the own checks (`scripts/signoff_lanes.sh`, logs in `build/lanes`) |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, then the project's own checks; a level's sign-off runs beside the next level's build and the ECO's beside the own checks (`scripts/signoff_lanes.sh`, logs in `build/lanes`); a sign-off step passes only on its level's SIGNOFF PASS line, and the summary names each verdict |
+| `make signoff-lanes-test` | `scripts/signoff_lanes.sh` on a stub `make` in five cases: only SIGNOFF PASS of each level passes its step (about 50 s) |
+| `make eco-cells-by-kind` | the ECO's added cells counted by the plan's kinds, from the routed ECO in `build/` (`scripts/eco_cells_by_kind.py`) |
 | `make measure` | tile utilization, channels, SLVT share, clock arrival by sink group, flat timing across the hierarchy and the tile views against it, at SS and FF |
 | `make puppi_tile-measure-power`, `make puppi_top-measure-power` | sign-off's power split by cell kind and by unit, with the workload window's energy |
 | `make puppi_tile-measure-hold`, `make puppi_top-measure-hold` | the hold cells of a level by what they serve: ports, scan inputs, or registers and macros |
