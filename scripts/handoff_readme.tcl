@@ -109,10 +109,14 @@ arcs (rst_n, presetn) stay nominal, because a set_max_delay bounds their
 paths instead of a clock.
 
 The tile's LEF and Liberty are those that the top was built and signed off
-with. They are nominal models from write_timing_model, so the top's own
-timing read with them is optimistic into the tiles by up to about 25 ps at
-SS. Timing across the hierarchy should use the flat netlists and SPEF or
-the top's model.
+with. Each Liberty view was written in a session of its own corner. Its
+checks carry the tile's derates, and each output has an early and a late
+clock-to-output arc. make measure times every register slack through the
+tile pins (3,344 at each corner) once with these views and once flat, and
+passes when no two differ by more than 5 ps at SS and at FF. The
+integration notes ("Hand-off views") give the release's figures. Flat
+timing across the hierarchy can also use the netlists and SPEF of this
+folder.
 
 The SDCs source /opt/signoff/sdc.tcl, whose at_mean_arrival counts every
 port budget from the register nearest the mean clock arrival. A model has
