@@ -513,9 +513,14 @@ Timing reports                 ``timing/``: worst setup and hold paths per path
                                and flat across the hierarchy
 =============================  ==================================================
 
-The tile's Liberty views carry early and late arcs with derated checks.
-Their comparison with the flat run on run 43 is given in the run record
-"Runs 43 and 44: release 1.1".
+The tile's Liberty views are written in a session of each corner. Their
+checks carry the tile's derates, and each output has an early and a late
+clock-to-output arc. ``make measure`` times every register slack through
+the tile pins (3,344 at each corner) once with the views and once flat,
+with a tolerance of 5 ps. On run 34's databases the views came within
+1.8 ps of the flat run at SS and 2.2 ps at FF (run record "Run 34: the
+tile's views at the tile pins"), and on release 1.1's run 43 within 2.3 ps
+and 1.2 ps (run record "Runs 43 and 44: release 1.1").
 
 The kit has one set of extraction rules, so the three SPEF files of a level
 hold the same values. The abstract's pins are checked against the routed

@@ -161,6 +161,7 @@ streams hold a ``first`` beat, their event numbers are compared. If they
 are equal, both events are written. If not, the stream whose number is
 older (A is older than B when (B - A) mod 256 is 1 to 127) drops its beat
 and keeps dropping to its next ``first``, and the comparison is repeated.
+If they differ by exactly 128, the charged stream's beat is dropped.
 Dropped beats during alignment are not counted.
 
 After alignment the streams run independently, and the event numbers are
@@ -170,17 +171,19 @@ Drain on disable
 ----------------
 
 When ``CTRL.ENABLE`` is written to 0, the latest event begun on either
-stream becomes the last event. Each stream accepts beats until it has
-completed that event and then holds ready low. If a beat with ``first``
-arrives on a stream before that event is complete, the event ends there
-(as above) and the beat is kept in the port register, unwritten, for the
-alignment after the next enable. The engine processes every region that it
-holds, and ``STATUS.IDLE`` becomes 1 once the last output beat has been
-accepted. If a stream stops in mid-event, the engine waits for it; a core
-reset always ends the wait.
+stream becomes the last event. An event is begun at the handshake of its
+first beat, even where that beat then waits for a free bank half. Each
+stream accepts beats until it has completed that event and then holds ready
+low. If a beat with ``first`` arrives on a stream before that event is
+complete, the event ends there (as above) and the beat is kept in the port
+register, unwritten, for the alignment after the next enable. The engine
+processes every region that it holds, and ``STATUS.IDLE`` becomes 1 once the
+last output beat has been accepted. If a stream stops in mid-event, the
+engine waits for it; a core reset always ends the wait.
 
 If ``CTRL.ENABLE`` is written to 1 again before idle is reached, the drain
-continues to its end, and alignment follows.
+continues, and alignment follows once both streams have completed the last
+event, while the regions held are still processed.
 
 Buffer banks
 ------------
@@ -244,7 +247,8 @@ phase (``apb_psel`` and ``apb_penable`` high) and completes it with
 ``apb_prdata`` valid in that cycle. An access to a core-domain register
 crosses into the ``clk`` domain through a four-phase request and
 acknowledge handshake and takes several ``pclk`` cycles. ``apb_prdata`` is
-zero except in the completing cycle of a read without error.
+zero except in a cycle in which ``apb_pready`` completes a read without
+error.
 
 Registers
 ---------
@@ -277,6 +281,11 @@ Offset     Name             Access    Domain    Reset       Fields
 
 ``STATUS.IDLE`` is 1 when ``CTRL.ENABLE`` is 0, the drain is complete, no
 region is held or in flight, and every output beat has been accepted.
+``STATUS.DRAINING`` is 1 from a disable until both streams have completed
+the last event, so it can be 0 while output beats of the drained events are
+still due. ``STATUS.ALIGNING`` is 1 from an enable, or from the end of a
+drain that an early enable follows, until the two held first beats carry
+equal event numbers.
 
 ``PT_KEEP`` is new in release 1.2. In release 1.1 the offset 0x038 is not
 in the map, and with ``PT_KEEP`` at 0 every beat that release 1.2 gives
@@ -303,7 +312,11 @@ during its crossing                             completion if the core
                                                 answered first; a register
                                                 write is then cleared by
                                                 the reset, and a weight-map
-                                                write is kept
+                                                write is kept. A weight-map
+                                                write that ends in
+                                                ``apb_pslverr`` in this case
+                                                may or may not have been
+                                                made.
 Write to an "idle" register when not idle       ``apb_pslverr``; no effect
 Read of ``WMAPn`` when not idle                 ``apb_pslverr``; read data 0
 Read of other registers while running           allowed, no error
@@ -318,14 +331,19 @@ Access in the first ``pclk`` cycle after        ``apb_pslverr``, since
 ``rst_n`` rises                                 ``RSTAT`` bit 0 falls two
                                                 or three ``pclk`` edges
                                                 after ``rst_n`` rises
-Access while ``presetn`` is low                 not completed;
-                                                ``apb_pready`` is low
+Access while ``presetn`` is low                 not completed, except an
+                                                access phase sampled before
+                                                ``apb_pready`` falls (see
+                                                "Resets at the ports")
 ==============================================  ============================
 
 ``RSTAT`` bit 0 rises at the second or third ``pclk`` edge after ``rst_n``
 falls, and falls at the second or third ``pclk`` edge after ``rst_n`` rises.
 A core access takes five access cycles (four wait states), and an access
-decided on the APB side (``ID``, ``RSTAT`` or an error) takes two.
+decided on the APB side (``ID``, ``RSTAT``, an address not in the map, a
+write to a read-only register, or a core-domain access while ``RSTAT`` bit 0
+is 1) takes two. A refusal because the engine is not idle is decided in the
+core and takes five.
 
 Resets at the ports
 ===================
@@ -338,20 +356,23 @@ Event                                 Seen at the ports
 ``rst_n`` falls                       ``rgn_chg_ready``, ``rgn_neu_ready``
                                       and ``jet_valid`` fall at the third or
                                       fourth ``clk`` edge after, and stay low
-``rst_n`` low                         no stream handshake from that edge on;
+``rst_n`` low                         no stream handshake after that edge;
                                       core-domain APB accesses end in
                                       ``apb_pslverr``
 ``rst_n`` rises                       configuration at its reset values,
                                       ``CTRL.ENABLE`` 0, ready outputs low;
                                       weight maps unchanged
 ``presetn`` falls                     ``apb_pready`` low from the third or
-                                      fourth ``pclk`` edge, and high before
-                                      then only into an access phase; a
-                                      transfer in progress is abandoned and
-                                      its crossing completes in the core on
-                                      its own
-``presetn`` low                       no APB transfer completes; the core
-                                      and its streams run on, and the
+                                      fourth ``pclk`` edge. An access phase
+                                      that the slave sampled before then may
+                                      still complete in the next cycle, with
+                                      its ``apb_prdata`` and
+                                      ``apb_pslverr``, even where the master
+                                      has left it. A transfer in progress is
+                                      otherwise abandoned, and its crossing
+                                      completes in the core on its own.
+``presetn`` low                       no other APB transfer completes; the
+                                      core and its streams run on, and the
                                       core-domain registers are not reset
 ====================================  =======================================
 

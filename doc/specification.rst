@@ -293,9 +293,10 @@ it writes. Each stream drops beats until it holds a beat with ``first``.
 When both streams hold one, their event numbers are compared. If they are
 equal, both events are taken. Otherwise the stream with the older number (A
 is older than B when (B - A) mod 256 is 1 .. 127) drops that beat and keeps
-dropping until its next ``first``, and the comparison is made again. A
-stream that holds a ``first`` beat waits with ``ready`` low while the other
-stream drops beats. Outside alignment the event numbers are not compared.
+dropping until its next ``first``, and the comparison is made again. If they
+differ by exactly 128, the charged stream's beat is dropped. A stream that
+holds a ``first`` beat waits with ``ready`` low while the other stream drops
+beats. Outside alignment the event numbers are not compared.
 
 Disable and drain
 -----------------
@@ -407,10 +408,11 @@ synchronized on both edges by ``reset_sync`` in the ``clk`` domain. The
 synchronized reset first clears ``port_gate``, which lowers
 ``rgn_chg_ready``, ``rgn_neu_ready`` and ``jet_valid`` from ``clk``
 registers, and then asserts the core reset tree, which is registered at the
-spine centre and again at each row half and at each tile. The core uses
-synchronous resets, because ASAP7 scan flops have no asynchronous reset. The
-order keeps the neighbours' handshakes synchronous to ``clk`` and ensures
-that no beat is accepted while the logic behind a port is in reset.
+spine centre, at each row half, at each tile's branch and once more inside
+the tile. The core uses synchronous resets, because ASAP7 scan flops have no
+asynchronous reset. The order keeps the neighbours' handshakes synchronous
+to ``clk`` and ensures that no beat is accepted while the logic behind a
+port is in reset.
 
 ``rst_n`` also reaches the ``pclk`` domain through a second ``reset_sync``,
 so the APB side answers core-register accesses with an error while the core
@@ -432,7 +434,7 @@ The minimum reset lengths follow from the synchronizer and tree depths.
 Reset        Minimum low time                 Derivation
 ===========  ===============================  ================================
 ``rst_n``    4 ``pclk`` periods and 16        3 ``clk`` edges to synchronize,
-             ``clk`` periods                  1 for the port gate, 3 for the
+             ``clk`` periods                  1 for the port gate, 4 for the
                                               reset tree; 4 ``pclk`` edges for
                                               the APB side to see the reset
                                               and drop its request
@@ -440,12 +442,12 @@ Reset        Minimum low time                 Derivation
                                               1 to clear the state machine
 ===========  ===============================  ================================
 
-The handshake outputs fall at the third or fourth ``clk`` edge after
-``rst_n`` falls, so beats may still be accepted in the first three cycles
-of a core reset. Those beats are lost with the rest of the engine's state.
-From the fourth edge until the engine is enabled again, no stream handshake
-completes. After ``rst_n`` rises, ``CTRL.ENABLE`` is 0, so the ready outputs
-stay low until software enables the engine.
+The handshake outputs fall at the third ``clk`` edge after ``rst_n`` falls,
+or at the fourth where the synchronizer resolves late, so beats may still be
+accepted up to that edge. Those beats are lost with the rest of the engine's
+state. From the next edge until the engine is enabled again, no stream
+handshake completes. After ``rst_n`` rises, ``CTRL.ENABLE`` is 0, so the
+ready outputs stay low until software enables the engine.
 
 Modes
 -----
@@ -536,7 +538,7 @@ that bound the spine and the span of the clock sinks along it by query. The
 trunk's centre is the middle of that span, and its taps divide the span into
 eight equal slices.
 
-Each clock gate is cloned until a copy drives at most 16 registers within
+Each clock gate is cloned until a copy drives at most 20 registers within
 40 um of half-perimeter, and the copy stands amid its registers. In each
 slice the gate copies and the free registers are grouped the same way, at
 most 16 gate copies or 20 registers within 40 um, and each group has a leaf
