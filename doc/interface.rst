@@ -283,9 +283,10 @@ Offset     Name             Access    Domain    Reset       Fields
 region is held or in flight, and every output beat has been accepted.
 ``STATUS.DRAINING`` is 1 from a disable until both streams have completed
 the last event, so it can be 0 while output beats of the drained events are
-still due. ``STATUS.ALIGNING`` is 1 from an enable, or from the end of a
-drain that an early enable follows, until the two held first beats carry
-equal event numbers.
+still due. A disable during alignment leaves no event to drain.
+``STATUS.ALIGNING`` is 1 from an enable, or from the end of a drain that an
+early enable follows, until the two held first beats carry equal event
+numbers or the engine is disabled.
 
 ``PT_KEEP`` is new in release 1.2. In release 1.1 the offset 0x038 is not
 in the map, and with ``PT_KEEP`` at 0 every beat that release 1.2 gives
