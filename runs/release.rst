@@ -700,3 +700,71 @@ run, the DRC deck ran on 180 of the top's 900 windows, and the SRAM figures
 rest on typical-only models.
 
 .. image:: puppi_top_eco_new_cells_62.png
+
+Run 64: release 1.2 rebuilt for the corrected hand-off note
+------------------------------------------------------------
+
+Commit ``c21f9c3`` changes the note that ``make handoff`` writes
+(``scripts/handoff_readme.tcl``). Its paragraph on the tile's LEF and
+Liberty called them nominal models from ``write_timing_model``, optimistic
+into the tiles by up to about 25 ps at SS. That has not been true since
+the views were rebuilt with derated checks and early and late arcs (run
+record "Run 34: the tile's views at the tile pins"), and the paragraph now
+says what the integration notes ("Hand-off views") say. No input of the
+build changed from ``0a2f49d``.
+
+The machine had been replaced, and no database of run 62 was left, so the
+hand-off could not be written again without building the levels first.
+Run 64 is ``make signoff`` of ``c21f9c3`` in a fresh clone whose
+``build/`` is a link to a new, empty folder under /var/cache, at 8 threads
+for every flow stage, started at 16:10. The clone's parent holds the
+locked limits, so every sign-off run compared them. The build lane made the
+tile from synthesis to its views by 16:49, the top to GDS by 19:31 and the
+ECO by 20:57, each step 1.6 to 1.9 times as long as in run 62 at the same
+thread count. The top's detailed route took 62 minutes and its finish
+stage, whose hold rounds route again, 81.
+
+.. code-block:: text
+
+   SIGNOFF PASS puppi_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS puppi_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Both runs' ``--record`` rewrote the clone's ``runs/signoff.csv`` and left it
+unchanged, so every recorded figure of the tile and the top (slacks, power,
+areas, cell counts, bench cycles) equals run 62's. The ECO adds 546 cells,
+counted by kind exactly as in run 62 (patch 437, repair 109), and its
+routed picture and the picture of its new cells equal run 62's
+(``runs/puppi_top_eco_route_62.png``, ``runs/puppi_top_eco_new_cells_62.png``)
+byte for byte.
+
+``make handoff HANDOFF_TOP=puppi_top_eco HANDOFF_THREADS=8`` ran in the
+same clone from 20:58 to 21:50, once the ECO was made, while the lanes'
+remaining steps ran at the lowest priority. It read run 64's databases, ran
+no flow stage and passed all of its 34 steps. The LEF check finds the
+abstract's 557 pins in the ECO's database, the model check gives the flat
+run's port slacks within 0.1 ps at SS and at FF (994 setup and 994 hold
+slacks at each corner), and its excerpt of the top in mode ``func`` equals
+run 63's (setup +22.0 ps at SS, hold +7.2 ps at FF). The corrected
+paragraph of its ``README.txt``:
+
+.. code-block:: text
+
+   The tile's LEF and Liberty are those that the top was built and signed off
+   with. Each Liberty view was written in a session of its own corner. Its
+   checks carry the tile's derates, and each output has an early and a late
+   clock-to-output arc. make measure times every register slack through the
+   tile pins (3,344 at each corner) once with these views and once flat, and
+   passes when no two differ by more than 5 ps at SS and at FF.
+
+Of the own checks, ``measure`` had passed its flat runs and the tile views'
+comparison at SS when this record was written:
+
+.. code-block:: text
+
+   FIGURE tile_views_SS_into_tiles_setup_worst_difference_ps 2.3
+   PASS tile views at SS: 3344 slacks compared, 0 on one side only, 0 over 5.0 ps
+
+The ECO's sign-off and the rest of the own checks were still running at
+the lowest priority when run 64 was stopped, so it gives no verdict
+for ``puppi_top_eco`` and no result for those checks. Release 1.2's
+sign-off remains run 62's, whose build inputs run 64 repeated.

@@ -142,6 +142,15 @@ Run   Level       Stage        WNS (ps)   TNS (ps)  Hold    Overflow  DRC    Are
                                                                                         from one clean build`_
 63    puppi_top   release      +22.0 (6)  0         +7.2    --        0      5,448      `Runs 62 and 63: release 1.2
       ECO                                                                               from one clean build`_
+64    puppi_tile  sign-off     +38.1      0         +5.8    --        0      2,970      `Run 64: release 1.2 rebuilt
+                                                                                        for the corrected hand-off
+                                                                                        note`_
+64    puppi_top   sign-off     +6.1 (6)   0         +9.1    0         0      5,364      `Run 64: release 1.2 rebuilt
+                                                                                        for the corrected hand-off
+                                                                                        note`_
+64    puppi_top   GDS          +20.2      0         --      --        0      5,448      `Run 64: release 1.2 rebuilt
+      ECO                                                                               for the corrected hand-off
+                                                                                        note`_
 ====  ==========  ===========  =========  ========  ======  ========  =====  =========  ===========================
 
 (1) Unplaced estimate with ideal wires and RVT cells only.

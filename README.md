@@ -38,6 +38,16 @@ against the ECO plan's bound of 600, corrected after the trials from 250
 not compare the locked limits (its clone had none beside it); its release
 run in run 63 did, and passed. `signoff/pending` is empty.
 
+The commits after `0a2f49d` change documents and the text of the hand-off
+note, and no input of the build. Run 64 is `make signoff` of `c21f9c3` in a
+fresh clone on the present machine, at the same thread counts. It gave
+SIGNOFF PASS for `puppi_tile` (27 checks, the locked limits compared) and
+`puppi_top` (29) with every recorded figure equal to run 62's, and its ECO
+adds the same 546 cells, with pictures equal to run 62's byte for byte.
+`make handoff HANDOFF_TOP=puppi_top_eco` on run 64's databases passed all
+34 steps, and its hand-off is the one that this release hands over. The
+ECO's sign-off in run 64 was stopped before it ended.
+
 **Release 1.1** is commit `cf2f5d3`. Releases are named by their commit,
 listed in `runs/release.rst`. Run 43 is `make signoff` of that commit from
 a fresh clone with an empty `build/` folder, in one invocation at 8 threads
